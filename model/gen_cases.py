@@ -1,0 +1,560 @@
+"""Writes the testbench cases into tests/cases. Run `python3 model/gen_cases.py` from the
+repository root, or give another output folder as the only argument. Pictures, vectors and noise
+come from fixed seeds and the script's own integer generator, so every machine writes the same
+files, and the files are never edited by hand. Each case folder holds config.hex (register writes
+before traffic), mem.hex (reference memory image), blk.hex, mv.hex and dn.hex (block, vector and
+expected denoised beats), grain.hex (register reads expected once the last frame's results are
+published) and info.txt. The expected values come from mctf_model run on exactly the files
+written, and `python3 model/mctf_model.py tests/cases/*` repeats that check."""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import mctf_model as model
+
+ROOT = Path(__file__).resolve().parent.parent
+
+POISON = 0x0FFFFFFFFFFFFFFF
+FIRST_BASE = 0x240
+PLANE_GAP = 0x60
+
+REGISTER_READS = (
+    [model.GRAIN_STATUS, model.PICK_COUNT, model.FRAME_COUNT, model.SAT_COUNT, model.CLAMP_COUNT,
+     model.COEF_SHIFT]
+    + [model.COEF_Y + 4 * i for i in range(6)]
+    + [model.COEF_CB + 4 * i for i in range(7)]
+    + [model.COEF_CR + 4 * i for i in range(7)]
+    + [model.SCALE + 4 * i for i in range(12)])
+
+
+class Random:
+    """splitmix64 over a counter, so the stream does not depend on the numpy version."""
+
+    def __init__(self, seed):
+        self.seed = np.uint64(seed)
+        self.position = 0
+
+    def words(self, count):
+        index = np.arange(self.position, self.position + count, dtype=np.uint64)
+        self.position += count
+        with np.errstate(over="ignore"):
+            z = self.seed * np.uint64(0xD1B54A32D192ED03) + index * np.uint64(0x9E3779B97F4A7C15)
+            z = (z ^ (z >> np.uint64(30))) * np.uint64(0xBF58476D1CE4E5B9)
+            z = (z ^ (z >> np.uint64(27))) * np.uint64(0x94D049BB133111EB)
+            return z ^ (z >> np.uint64(31))
+
+    def integers(self, low, high, shape):
+        count = int(np.prod(shape))
+        span = np.uint64(high - low + 1)
+        return low + (self.words(count) % span).astype(np.int64).reshape(shape)
+
+    def gaussian(self, amplitude, shape):
+        # sum of four uniform draws: sigma is about 1.15 * (amplitude + 0.5)
+        return sum(self.integers(-amplitude, amplitude, shape) for _ in range(4))
+
+
+class Picture:
+    def __init__(self, luma, cb, cr):
+        self.luma = np.clip(luma, 0, 1023).astype(np.int64)
+        self.cb = np.clip(cb, 0, 1023).astype(np.int64)
+        self.cr = np.clip(cr, 0, 1023).astype(np.int64)
+
+
+def sample_grid(width, height, shift_x, shift_y):
+    """Quarter-pel positions of luma and chroma samples, displaced by a shift."""
+    y = 4 * np.arange(height, dtype=np.int64)[:, None] - shift_y
+    luma_u = 4 * np.arange(width, dtype=np.int64)[None, :] - shift_x
+    chroma_u = 8 * np.arange(width // 2, dtype=np.int64)[None, :] - shift_x
+    return luma_u, chroma_u, y
+
+
+# smooth scene
+
+def scene(u, w, width, height):
+    bars = (5 * u // (4 * width)) % 2 == 1
+    diagonal = 5 * (u * height + w * width) > 18 * width * height
+    bump = np.maximum(0, 90 - ((u - 6 * width // 5) ** 2 + (w - 2 * height) ** 2) * 90 // (width * width))
+    luma = 200 + 100 * u // (4 * width) + 90 * w // (4 * height) + 150 * diagonal + 110 * bars + bump
+    cb = 470 + 120 * u // (4 * width) - 60 * w // (4 * height) - 70 * bars
+    cr = 560 - 90 * u // (4 * width) + 100 * w // (4 * height) + 50 * diagonal
+    return luma, cb, cr
+
+
+def scene_picture(random, width, height, shift, amplitude):
+    luma_u, chroma_u, w = sample_grid(width, height, *shift)
+    luma = scene(luma_u, w, width, height)[0]
+    _, cb, cr = scene(chroma_u, w, width, height)
+    return Picture(luma + random.gaussian(amplitude, luma.shape),
+                   cb + random.gaussian(amplitude, cb.shape),
+                   cr + random.gaussian(amplitude, cr.shape))
+
+
+# flat blocks with grain
+
+class Style:
+    def __init__(self, luma, cb, cr, ramp, amplitude, impulses=0):
+        self.luma = luma
+        self.cb = cb
+        self.cr = cr
+        self.ramp = ramp
+        self.amplitude = amplitude
+        self.impulses = impulses
+
+
+def flat_scene(u, w, styles, plane):
+    block = np.clip(u // 128, 0, len(styles) - 1)
+    base = np.array([getattr(style, plane) for style in styles])[block]
+    ramp = np.array([style.ramp[plane] for style in styles])[block]
+    return base + ramp * w // 4
+
+
+def autoregressive(random, shape, amplitude, left, up, diagonal):
+    """Lag-1 grain with integer feedback in eighths."""
+    excitation = random.gaussian(amplitude, shape)
+    grain = np.zeros(shape, dtype=np.int64)
+    for y in range(shape[0]):
+        for x in range(shape[1]):
+            feedback = 0
+            if x:
+                feedback += left * int(grain[y, x - 1])
+            if y:
+                feedback += up * int(grain[y - 1, x])
+            if x and y:
+                feedback += diagonal * int(grain[y - 1, x - 1])
+            grain[y, x] = int(excitation[y, x]) + (feedback >> 3)
+    return grain
+
+
+def grain_picture(random, styles, height, luma_shape, chroma_shape, coupling=(3, -3), flat_cr=False):
+    width = 32 * len(styles)
+    luma_u, chroma_u, w = sample_grid(width, height, 0, 0)
+    luma = flat_scene(luma_u, w, styles, "luma")
+    cb = flat_scene(chroma_u, w, styles, "cb")
+    cr = flat_scene(chroma_u, w, styles, "cr")
+    for b, style in enumerate(styles):
+        columns = slice(32 * b, 32 * b + 32)
+        half = slice(16 * b, 16 * b + 16)
+        luma_grain = autoregressive(random, (height, 32), style.amplitude, *luma_shape)
+        cb_grain = autoregressive(random, (height, 16), style.amplitude, *chroma_shape)
+        cb_grain += coupling[0] * luma_grain[:, 0::2] >> 3
+        luma[:, columns] += luma_grain
+        cb[:, half] += cb_grain
+        if not flat_cr:
+            cr_grain = autoregressive(random, (height, 16), style.amplitude, *chroma_shape)
+            cr[:, half] += cr_grain + (coupling[1] * luma_grain[:, 0::2] >> 3)
+        if style.impulses:
+            rows = random.integers(0, height - 1, (style.impulses,))
+            columns_hit = 32 * b + random.integers(0, 31, (style.impulses,))
+            signs = 1 - 2 * random.integers(0, 1, (style.impulses,))
+            luma[rows, columns_hit] += 300 * signs
+    return Picture(luma, cb, cr)
+
+
+def flat_reference(random, styles, height, shift, amplitude, flat_cr=False):
+    width = 32 * len(styles)
+    luma_u, chroma_u, w = sample_grid(width, height, *shift)
+    luma = flat_scene(luma_u, w, styles, "luma")
+    cb = flat_scene(chroma_u, w, styles, "cb")
+    cr = flat_scene(chroma_u, w, styles, "cr")
+    luma = luma + random.gaussian(amplitude, luma.shape)
+    cb = cb + random.gaussian(amplitude, cb.shape)
+    if not flat_cr:
+        cr = cr + random.gaussian(amplitude, cr.shape)
+    return Picture(luma, cb, cr)
+
+
+# vectors, one row of 4 components (ref0 x, ref0 y, ref1 x, ref1 y) per 8x8
+
+def near_vectors(random, width, height, truth, spread):
+    rows, columns = height // 8, width // 8
+    vectors = np.tile(np.array(truth, dtype=np.int64), (rows, columns, 1))
+    return vectors + random.integers(-spread, spread, (rows, columns, 4))
+
+
+def random_vectors(random, width, height, truth):
+    """A third near the true shift, the rest over the clamped range and a little beyond."""
+    rows, columns = height // 8, width // 8
+    vectors = np.empty((rows, columns, 4), dtype=np.int64)
+    vectors[..., 0::2] = random.integers(-62, 62, (rows, columns, 2))
+    vectors[..., 1::2] = random.integers(-66, 66, (rows, columns, 2))
+    near = near_vectors(random, width, height, truth, 1)
+    chosen = random.integers(0, 2, (rows, columns)) == 0
+    vectors[chosen] = near[chosen]
+    return vectors
+
+
+# stream beats
+
+def block_beats(picture, first, last, random=None):
+    height, width = picture.luma.shape
+    x = np.arange(32)
+    beats = []
+    for by in range(height // 32):
+        for bx in range(width // 32):
+            rows = slice(32 * by, 32 * by + 32)
+            luma = picture.luma[rows, 32 * bx:32 * bx + 32]
+            half = (32 * bx + x) // 2
+            chroma = np.where(x % 2 == 0, picture.cb[rows][:, half], picture.cr[rows][:, half])
+            flags = np.zeros((32, 32), dtype=np.int64)
+            flags[0, 0] |= model.SOB
+            flags[[7, 15, 23, 31], 31] |= model.EOS
+            if first and bx == 0 and by == 0:
+                flags[0, 0] |= model.SOF
+            if last and bx == width // 32 - 1 and by == height // 32 - 1:
+                flags[31, 31] |= model.EOF
+            if random is not None:
+                flags |= random.integers(0, 255, (32, 32)) << 4
+            beats.extend((flags << 20 | chroma << 10 | luma).ravel().tolist())
+    return beats
+
+
+def vector_beats(vectors):
+    rows, columns = vectors.shape[:2]
+    beats = []
+    for by in range(rows // 4):
+        for bx in range(columns // 4):
+            for v in range(16):
+                components = vectors[4 * by + v // 4, 4 * bx + v % 4]
+                beat = 0
+                for k in range(4):
+                    beat |= (int(components[k]) & 0xFF) << (8 * k)
+                beats.append(beat)
+    beats[0] |= 1 << 32
+    return beats
+
+
+# memory image
+
+def pack_rows(samples):
+    rows, count = samples.shape
+    words = -(-count // 6)
+    padded = np.full((rows, 6 * words), 1023, dtype=np.uint64)
+    padded[:, :count] = samples
+    padded = padded.reshape(rows, words, 6)
+    packed = np.zeros((rows, words), dtype=np.uint64)
+    for j in range(6):
+        packed |= padded[:, :, j] << np.uint64(10 * j)
+    return packed
+
+
+def memory_image(references, order):
+    """Places the reference planes in the given order; every other word holds the poison pattern."""
+    height, width = references[0].luma.shape
+    words = -(-width // 6)
+    stride = -(-8 * words // 32) * 32 + 32
+    bases = {}
+    address = FIRST_BASE
+    for name in order:
+        bases[name] = address
+        address += height * stride + PLANE_GAP
+    memory = np.full(address // 8, POISON, dtype=np.uint64)
+    for r, picture in enumerate(references):
+        interleaved = np.empty((height, width), dtype=np.int64)
+        interleaved[:, 0::2] = picture.cb
+        interleaved[:, 1::2] = picture.cr
+        for kind, samples in (("luma", picture.luma), ("chroma", interleaved)):
+            packed = pack_rows(samples)
+            for yy in range(height):
+                first = (bases[(kind, r)] + yy * stride) // 8
+                memory[first:first + words] = packed[yy]
+    return memory, stride, bases
+
+
+# register tables
+
+def custom_weights():
+    table = []
+    value = 100
+    for _ in range(64):
+        table.append(value)
+        value = value * 15 // 16
+    return table
+
+
+def custom_noise():
+    table = [400 + 48 * b + 96 * p for p in range(3) for b in range(16)]
+    table[15] = 4095
+    return table
+
+
+def table_writes(weights, noise):
+    writes = []
+    for i in range(16):
+        writes.append((model.WEIGHT + 4 * i, sum(weights[4 * i + k] << (8 * k) for k in range(4))))
+    for i in range(24):
+        writes.append((model.NOISE_INV + 4 * i, noise[2 * i] | noise[2 * i + 1] << 16))
+    return writes
+
+
+# cases
+
+class Case:
+    def __init__(self, name, summary, width, height, references, frames, order, threshold=None,
+                 pivot_min=None, tables=True, reserved=None):
+        self.name = name
+        self.summary = summary
+        self.width = width
+        self.height = height
+        self.references = references
+        self.frames = frames
+        self.order = order
+        self.threshold = threshold
+        self.pivot_min = pivot_min
+        self.tables = tables
+        self.reserved = reserved
+        self.expected_picks = None
+
+
+PLANE_ORDER = [("luma", 0), ("chroma", 0), ("luma", 1), ("chroma", 1)]
+
+
+def workload_case():
+    width, height = 320, 32
+    random = Random(11)
+    truth = ((6, -3), (-9, 5))
+    references = [scene_picture(random, width, height, shift, 3) for shift in truth]
+    source = scene_picture(random, width, height, (0, 0), 4)
+    vectors = random_vectors(random, width, height, (6, -3, -9, 5))
+
+    # opposite extremes in every pair of neighbouring blocks
+    for bx in range(width // 32):
+        for row in (0, 3):
+            vectors[row, 4 * bx, 0::2] = (-55, -80)
+            vectors[row, 4 * bx + 3, 0::2] = (55, 80)
+    vectors[1, 1, 2:4] = (-128, 127)
+    vectors[1, 6, 0:2] = (127, -128)
+
+    return Case("workload", [
+        "Sustained workload of one block row (10 blocks) sent back to back, with vectors",
+        "drawn over the whole clamped range and a third of them near the true shift.",
+        "In every block the left 8x8s of the first and last strip carry -55 and the right",
+        "ones +55 (quarter-pel, ref1 given beyond the clamp), so each pair of neighbouring",
+        "blocks has opposite extreme vectors. Raw vectors of -128 and 127 also occur.",
+    ], width, height, references, [(source, vectors)], PLANE_ORDER)
+
+
+def edges_case():
+    width, height = 64, 64
+    random = Random(23)
+    truth = ((-5, 7), (10, -2))
+    references = [scene_picture(random, width, height, shift, 3) for shift in truth]
+    source = scene_picture(random, width, height, (0, 0), 4)
+    vectors = random_vectors(random, width, height, (-5, 7, 10, -2))
+    vectors = np.clip(vectors, [-55, -59, -55, -59], [55, 59, 55, 59])
+
+    # out of the picture at every edge, ref1 given beyond the clamp
+    vectors[:, 0, 0::2] = (-55, -100)
+    vectors[:, -1, 0::2] = (55, 100)
+    vectors[0, :, 1::2] = (-59, -128)
+    vectors[-1, :, 1::2] = (59, 127)
+
+    return Case("edges", [
+        "Two block rows of two blocks. Every 8x8 on a picture edge carries a vector at the",
+        "clamp that points out of the picture (ref0 at the clamp, ref1 beyond it), so the",
+        "reference reads rely on edge repeat at all four edges and corners. The other",
+        "vectors stay inside the clamp. Reserved input flags [11:4] are random and must",
+        "come out as 0. REF1 planes lie below REF0 planes in memory.",
+    ], width, height, references, [(source, vectors)],
+        [("luma", 1), ("chroma", 1), ("luma", 0), ("chroma", 0)], reserved=Random(29))
+
+
+LUMA_GRAIN = (3, 2, -1)
+CHROMA_GRAIN = (2, 3, 0)
+
+
+def grain_case():
+    random = Random(37)
+    styles = [Style(270, 470, 600, {"luma": 3, "cb": 2, "cr": -2}, 5),
+              Style(290, 480, 590, {"luma": 3, "cb": 2, "cr": -2}, 8, impulses=8),
+              Style(300, 490, 580, {"luma": 3, "cb": 2, "cr": -2}, 3)]
+    truth = ((5, -2), (-6, 3))
+    references = [flat_reference(random, styles, 32, shift, 2) for shift in truth]
+    source = grain_picture(random, styles, 32, LUMA_GRAIN, CHROMA_GRAIN)
+    vectors = near_vectors(random, 96, 32, (5, -2, -6, 3), 2)
+    case = Case("grain", [
+        "Three flat blocks with lag-1 grain and a vertical ramp, block 1 the noisiest (with",
+        "impulses that saturate residuals) and block 2 the flattest, so the picks are block 0",
+        "at its end and block 2, which replaces block 1 as HELD. COUNT_THRESHOLD = 320 keeps",
+        "the bins hit by fewer than five 8x8 regions.",
+    ], 96, 32, references, [(source, vectors)], PLANE_ORDER, threshold=320)
+    case.expected_picks = [[0, 2]]
+    return case
+
+
+def onebin_case():
+    random = Random(41)
+    styles = [Style(416, 544, 480, {"luma": 0, "cb": 0, "cr": 0}, 5),
+              Style(416, 544, 480, {"luma": 0, "cb": 0, "cr": 0}, 3),
+              Style(416, 544, 480, {"luma": 0, "cb": 0, "cr": 0}, 7)]
+    truth = ((-3, 1), (7, -4))
+    references = [flat_reference(random, styles, 32, shift, 2) for shift in truth]
+    source = grain_picture(random, styles, 32, LUMA_GRAIN, CHROMA_GRAIN, coupling=(20, -20))
+    vectors = near_vectors(random, 96, 32, (-3, 1, 7, -4), 2)
+    case = Case("onebin", [
+        "Three flat blocks whose 8x8 regions all fall in one intensity bin per plane (luma",
+        "bin 6, Cb bin 8, Cr bin 7), block 1 the flattest, so the picks are blocks 0 and 1",
+        "and block 2 does not replace block 1. The 16 luma regions of each pick update one",
+        "histogram bin in a row. The other 45 bins stay below the threshold and keep their",
+        "reset value. Cb and Cr grain carry 2.5 times the co-located luma grain, so their",
+        "luma term quantizes with shift 6 and clamps to 127 and -128. Weight and noise",
+        "tables are left at their reset values.",
+    ], 96, 32, references, [(source, vectors)], PLANE_ORDER, tables=False)
+    case.expected_picks = [[0, 1]]
+    return case
+
+
+def keep_case():
+    random = Random(53)
+    ramp = {"luma": 3, "cb": 1, "cr": 0}
+    first = [Style(260, 470, 560, ramp, 5),
+             Style(330, 500, 560, ramp, 7),
+             Style(400, 530, 560, ramp, 3)]
+    second = [Style(260, 470, 560, ramp, 4),
+              Style(330, 500, 560, ramp, 3),
+              Style(400, 530, 560, ramp, 6)]
+    truth = ((2, 6), (-7, -1))
+    references = [flat_reference(random, first, 32, shift, 2, flat_cr=True) for shift in truth]
+    frame_one = grain_picture(random, first, 32, LUMA_GRAIN, CHROMA_GRAIN)
+    frame_two = grain_picture(random, second, 32, (6, 0, 0), (0, 4, 0), flat_cr=True)
+    vectors_one = near_vectors(random, 96, 32, (2, 6, -7, -1), 2)
+    vectors_two = near_vectors(random, 96, 32, (2, 6, -7, -1), 2)
+    case = Case("keep", [
+        "Two frames of three flat blocks on the same references. Frame 1 picks blocks 0 and 2",
+        "and publishes all three planes. In frame 2 the Cr source equals the flat Cr",
+        "references, so its residual is zero and the Cr pivot fails: the Cr coefficients and",
+        "shift of frame 1 stay, while Y (now with shift 7) and Cb take new values. Frame 2",
+        "picks blocks 0 and 1, so the luma bin that only frame 1 reached (bin 7) keeps its",
+        "scale point. PIVOT_MIN = 64.0.",
+    ], 96, 32, references, [(frame_one, vectors_one), (frame_two, vectors_two)], PLANE_ORDER,
+        pivot_min=0x42800000)
+    case.expected_picks = [[0, 2], [0, 1]]
+    return case
+
+
+# writing
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}X}\n" for value in values)
+
+
+def build(case):
+    memory, stride, bases = memory_image(case.references, case.order)
+    writes = [(model.FRAME_SIZE, case.width | case.height << 16),
+              (model.REF_STRIDE, stride),
+              (model.REF0_LUMA_BASE, bases[("luma", 0)]),
+              (model.REF0_CHROMA_BASE, bases[("chroma", 0)]),
+              (model.REF1_LUMA_BASE, bases[("luma", 1)]),
+              (model.REF1_CHROMA_BASE, bases[("chroma", 1)])]
+    if case.tables:
+        writes += table_writes(custom_weights(), custom_noise())
+    if case.threshold is not None:
+        writes.append((model.COUNT_THRESHOLD, case.threshold))
+    if case.pivot_min is not None:
+        writes.append((model.PIVOT_MIN, case.pivot_min))
+
+    blocks = []
+    vectors = []
+    for picture, frame_vectors in case.frames:
+        blocks += block_beats(picture, True, True, case.reserved)
+        vectors += vector_beats(frame_vectors)
+
+    if (case.width // 32) * (case.height // 32) > model.MAX_FRAME_BLOCKS:
+        raise ValueError(f"{case.name}: too many blocks a frame for the modelled pick rule")
+    if (1 << 33) - 1 in vectors or 0xFFFFFFFF in blocks:
+        raise ValueError(f"{case.name}: a beat equals the terminator")
+
+    instance = model.Model()
+    for address, data in writes:
+        instance.write(address, data)
+    output = instance.run(memory, blocks, vectors)
+    reads = [(address, instance.read(address)) for address in REGISTER_READS]
+
+    if case.expected_picks is not None and instance.picks != case.expected_picks:
+        raise ValueError(f"{case.name}: picks {instance.picks}, intended {case.expected_picks}")
+    return memory, stride, bases, writes, blocks, vectors, output, reads, instance
+
+
+def describe(case, stride, bases, blocks, vectors, instance, reads, sizes):
+    grain = instance.grain
+    frames = len(case.frames)
+    lines = [case.name, "",
+             "This folder is generated by model/gen_cases.py from fixed seeds and is not edited",
+             "by hand. To regenerate it, run python3 model/gen_cases.py from the repository root.",
+             f"python3 model/mctf_model.py tests/cases/{case.name} checks the files against the model.",
+             ""]
+    lines += case.summary
+    lines += ["",
+              f"Frame {case.width} x {case.height} pixels, {(case.width // 32) * (case.height // 32)} blocks, "
+              f"{frames} frame{'s' if frames > 1 else ''}.",
+              f"Beats: {len(blocks)} block, {len(vectors)} vector, {len(blocks)} denoised "
+              "(each stream file ends with an all-ones line).",
+              f"REF_STRIDE 0x{stride:X}; REF0 luma 0x{bases[('luma', 0)]:X}, chroma 0x{bases[('chroma', 0)]:X}; "
+              f"REF1 luma 0x{bases[('luma', 1)]:X}, chroma 0x{bases[('chroma', 1)]:X}.",
+              "Memory words outside the planes, and unused slots of a row's last word, hold",
+              f"0x{POISON:016X}.",
+              ""]
+    if frames > 1:
+        lines += ["The testbench must hold back the first block beat of every later frame until the",
+                  "previous frame's results are published (IRQ_STATUS.FRAME_DONE), because the",
+                  "model's pick rule assumes it.", ""]
+    lines += ["Read grain.hex after the last frame's results are published."]
+    for n, picks in enumerate(instance.picks):
+        counts = grain.published_count[n]
+        hit = [f"{'Y Cb Cr'.split()[i // 16]}{i % 16}:{counts[i]}" for i in range(48) if counts[i]]
+        lines.append(f"Frame {n + 1}: picks blocks {picks}; histogram counts {' '.join(hit)}.")
+    values = dict(reads)
+    lines += [f"Expected GRAIN_STATUS 0x{values[model.GRAIN_STATUS]:03X}, PICK_COUNT {values[model.PICK_COUNT]}, "
+              f"FRAME_COUNT {values[model.FRAME_COUNT]}, SAT_COUNT {values[model.SAT_COUNT]}, "
+              f"CLAMP_COUNT {values[model.CLAMP_COUNT]}, COEF_SHIFT 0x{values[model.COEF_SHIFT]:05X}.",
+              f"COUNT_THRESHOLD {grain.count_threshold}, PIVOT_MIN 0x{grain.pivot_min:08X}.",
+              ""]
+    for r in range(2):
+        samples = np.concatenate([np.concatenate((luma[r].ravel(), chroma[r].ravel()))
+                                  for frame in instance.weights for luma, chroma in frame])
+        lines.append(f"Reference {r} weights: {np.count_nonzero(samples) * 100 // samples.size}% of "
+                     f"samples nonzero, mean {samples.mean():.1f}, {np.count_nonzero(samples == 64)} at 64.")
+    lines += ["", "Files: " + ", ".join(f"{name} {size} bytes" for name, size in sizes)]
+    return "\n".join(lines) + "\n"
+
+
+def write_case(case, output_folder):
+    memory, stride, bases, writes, blocks, vectors, output, reads, instance = build(case)
+    folder = output_folder / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    contents = {
+        "config.hex": hex_lines([address << 32 | data for address, data in writes] + [(1 << 64) - 1], 16),
+        "mem.hex": hex_lines(memory.tolist(), 16),
+        "blk.hex": hex_lines(blocks + [0xFFFFFFFF], 8),
+        "mv.hex": hex_lines(vectors + [(1 << 33) - 1], 9),
+        "dn.hex": hex_lines(output + [0xFFFFFFFF], 8),
+        "grain.hex": hex_lines([address << 32 | data for address, data in reads] + [(1 << 64) - 1], 16),
+    }
+    sizes = [(name, len(text)) for name, text in contents.items()]
+    contents["info.txt"] = describe(case, stride, bases, blocks, vectors, instance, reads, sizes)
+    for name, text in contents.items():
+        (folder / name).write_text(text)
+    return sum(len(text) for text in contents.values())
+
+
+CASES = (workload_case, edges_case, grain_case, onebin_case, keep_case)
+
+
+def main():
+    output_folder = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "tests" / "cases"
+    total = 0
+    for make in CASES:
+        case = make()
+        size = write_case(case, output_folder)
+        total += size
+        print(f"{case.name}: {size} bytes")
+    print(f"total {total} bytes")
+    if total >= 2_000_000:
+        raise SystemExit("cases exceed 2 MB")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,74 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+
+GRAIN_WORK = $(abspath $(BUILD)/grain)
+TOP_WORK = $(abspath $(BUILD)/top)
+GRAIN_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/grain/config.mk) WORK_HOME=$(GRAIN_WORK)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK)
+GRAIN_RESULTS = $(GRAIN_WORK)/results/asap7/mctf_grain/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/botley_mctf/base
+
+# the platform list is replaced on the command line, because the platform overwrites DONT_USE_CELLS
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: all test ci model-test unit-test bench-rtl \
+	grain-synth grain-place grain-cts grain-route grain-final grain-abstract \
+	top-synth top-place top-cts top-route top-final \
+	floorplan-check early signoff clean
+
+all: top-final
+
+# tests that CI runs
+test: ci
+
+ci:
+	scripts/ci.sh
+
+model-test:
+	python3 model/test_model.py
+
+unit-test:
+	for script in tb/unit/*/run.sh; do bash $$script || exit 1; done
+
+bench-rtl:
+	bash tb/run_bench.sh
+
+# partition
+grain-synth:
+	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" synth
+
+grain-place: grain-synth
+	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+
+grain-cts: grain-place
+	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+
+grain-route: grain-cts
+	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" route
+
+grain-final: grain-route
+	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+
+# top level
+top-synth:
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" synth
+
+top-place: top-synth
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+
+top-cts: top-place
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+
+top-route: top-cts
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" route
+
+top-final: top-route
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+
+floorplan-check:
+	openroad -exit -no_init scripts/floorplan_check.tcl
+
+clean:
+	rm -rf $(BUILD)/grain $(BUILD)/top $(BUILD)/signoff

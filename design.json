@@ -1,0 +1,131 @@
+{
+ "top": "botley_mctf",
+ "files": [
+  "rtl/mctf_ahb_slave.sv",
+  "rtl/mctf_axi_port.sv",
+  "rtl/mctf_blk_ingress.sv",
+  "rtl/mctf_bridge_core.sv",
+  "rtl/mctf_bridge_fabric.sv",
+  "rtl/mctf_clock_gate.sv",
+  "rtl/mctf_core_regs.sv",
+  "rtl/mctf_cov_lane.sv",
+  "rtl/mctf_cov_sums.sv",
+  "rtl/mctf_egress.sv",
+  "rtl/mctf_error_unit.sv",
+  "rtl/mctf_fabric_regs.sv",
+  "rtl/mctf_fetch_bursts.sv",
+  "rtl/mctf_fetch_writer.sv",
+  "rtl/mctf_filter.sv",
+  "rtl/mctf_filter_path.sv",
+  "rtl/mctf_filter_reciprocal.sv",
+  "rtl/mctf_fp_add.sv",
+  "rtl/mctf_fp_div.sv",
+  "rtl/mctf_fp_from_int.sv",
+  "rtl/mctf_fp_mul.sv",
+  "rtl/mctf_fp_sqrt.sv",
+  "rtl/mctf_fp_to_int.sv",
+  "rtl/mctf_grain.sv",
+  "rtl/mctf_grain_lanes.sv",
+  "rtl/mctf_grain_regs.sv",
+  "rtl/mctf_grain_residuals.sv",
+  "rtl/mctf_histogram.sv",
+  "rtl/mctf_interp.sv",
+  "rtl/mctf_interp_filter.sv",
+  "rtl/mctf_mv_ingress.sv",
+  "rtl/mctf_pred_address.sv",
+  "rtl/mctf_pred_queue.sv",
+  "rtl/mctf_pred_sequencer.sv",
+  "rtl/mctf_ref_banks.sv",
+  "rtl/mctf_ref_fetcher.sv",
+  "rtl/mctf_ref_read.sv",
+  "rtl/mctf_reg_bridge.sv",
+  "rtl/mctf_regfile_64x64.sv",
+  "rtl/mctf_reset_sync.sv",
+  "rtl/mctf_selector.sv",
+  "rtl/mctf_slot_manager.sv",
+  "rtl/mctf_solver.sv",
+  "rtl/mctf_solver_ring.sv",
+  "rtl/mctf_sram_256x128.sv",
+  "rtl/mctf_sram_256x64.sv",
+  "rtl/mctf_strip_buffers.sv",
+  "rtl/mctf_sync.sv",
+  "rtl/mctf_window_gen.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "ref_clk",
+   "period_ns": 6.734,
+   "target_ns": 6.734
+  },
+  {
+   "port": "hclk",
+   "period_ns": 2.5,
+   "target_ns": 2.5
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 5.0,
+   "target_ns": 5.0
+  }
+ ],
+ "reset": {
+  "port": "hresetn",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "core_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "botley_mctf_tb",
+  "files": [
+   "tb/mctf_tb_pkg.sv",
+   "tb/mctf_tb_ahb_checker.sv",
+   "tb/mctf_tb_ahb_master.sv",
+   "tb/mctf_tb_axi_checker.sv",
+   "tb/mctf_tb_axi_memory.sv",
+   "tb/mctf_tb_reset_checker.sv",
+   "tb/mctf_tb_stream_sink.sv",
+   "tb/mctf_tb_stream_source.sv",
+   "tb/botley_mctf_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/mctf_model.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeram_256x128",
+  "fakeregfile_64x64",
+  "mctf_pll",
+  "mctf_grain"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/top/config.mk",
+  "sdc": [
+   "flow/constraints/botley_mctf_func.sdc",
+   "flow/constraints/botley_mctf_shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_samples_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

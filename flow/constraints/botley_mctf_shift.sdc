@@ -1,0 +1,58 @@
+# units: ps, fF
+source /opt/signoff/sdc.tcl
+
+set scan_period 5000.0
+
+# clocks
+# both clock muxes select scan_clk, and the pll is held in reset
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+create_generated_clock -name clk_core_out -source [get_ports scan_clk] -divide_by 1 [get_ports clk_core_out]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+set_load 5.0 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram_256x128} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells]} {
+    # typical-only macro views
+    set_timing_derate -cell_delay -early 0.90 $cells
+    set_timing_derate -cell_delay -late 1.10 $cells
+  }
+}
+
+# scan_clk interfaces
+set scan [at_mean_arrival scan_clk]
+
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$scan -max 2500 $scan_inputs
+set_input_delay {*}$scan -min 0 $scan_inputs
+set_output_delay {*}$scan -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
+
+# functional ports, half a scan period
+set functional_inputs [get_ports {blk_data[*] blk_valid mv_data[*] mv_sof mv_valid axi_arready axi_rdata[*] axi_rresp[*] axi_rlast axi_rvalid dn_ready ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set functional_outputs [get_ports {blk_ready mv_ready axi_araddr[*] axi_arlen[*] axi_arvalid axi_rready dn_data[*] dn_valid ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay {*}$scan -max 2500 $functional_inputs
+set_input_delay {*}$scan -min 0 $functional_inputs
+set_output_delay {*}$scan -max 2500 $functional_outputs
+set_output_delay {*}$scan -min 0 $functional_outputs
+
+# asynchronous resets
+set reset_ports [get_ports {hresetn core_rst_n}]
+set_max_delay -ignore_clock_latency $scan_period -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# the pll lock output is asynchronous and feeds a synchronizer in each domain
+set_max_delay -ignore_clock_latency $scan_period -from [get_pins u_pll/lock]
+set_false_path -hold -from [get_pins u_pll/lock]

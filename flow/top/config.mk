@@ -1,0 +1,31 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = botley_mctf
+export DESIGN_NICKNAME = botley_mctf
+export VERILOG_FILES = $(shell python3 $(PROJECT_ROOT)/flow/scripts/design_files.py $(PROJECT_ROOT)/design.json)
+export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/botley_mctf_func.sdc
+export MCTF_SDC_FILE = $(SDC_FILE)
+export SYNTH_BLACKBOXES = mctf_grain mctf_pll
+
+# partition views, one liberty file per corner
+export GRAIN_VIEWS ?= $(PROJECT_ROOT)/build/grain/results/asap7/mctf_grain/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PROJECT_ROOT)/views/mctf_pll.lef \
+                         $(GRAIN_VIEWS)/mctf_grain.lef
+export ADDITIONAL_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                      $(PROJECT_ROOT)/views/mctf_pll_ss.lib $(GRAIN_VIEWS)/mctf_grain_WC.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                      $(PROJECT_ROOT)/views/mctf_pll_ff.lib $(GRAIN_VIEWS)/mctf_grain_BC.lib
+
+# floorplan
+export DIE_AREA = 0 0 316.008 190.08
+export CORE_AREA = 1.08 1.08 314.928 189.0
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_macros.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# place
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,282 @@
+# floorplan and scan targets of both levels, on the databases named by the environment:
+# MCTF_TOP_ODB (top at floorplan or later), MCTF_GRAIN_ODB (partition, placed), MCTF_GRAIN_FLOORPLAN_ODB
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "pass: $message"
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc box_area {box} {
+  return [expr {[microns [$box dx]] * [microns [$box dy]]}]
+}
+
+proc side_of {term die} {
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x <= [$die xMin]} { return west }
+  if {$x >= [$die xMax]} { return east }
+  if {$y <= [$die yMin]} { return south }
+  if {$y >= [$die yMax]} { return north }
+  return inside
+}
+
+proc check_sides {block rules} {
+  set die [$block getDieArea]
+  set wrong {}
+  set placed 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$term getName]
+    foreach {pattern side} $rules {
+      if {[string match $pattern $name]} {
+        incr placed
+        set found [side_of $term $die]
+        if {$found ne $side} {
+          lappend wrong "$name on $found"
+        }
+        break
+      }
+    }
+  }
+  return [list $placed $wrong]
+}
+
+proc cell_area {block {skip_blocks 1}} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$skip_blocks && [$master isBlock]} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc macro_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# partition
+read_db $::env(MCTF_GRAIN_ODB)
+set grain [ord::get_db_block]
+set grain_sides [check_sides $grain {* west}]
+if {[llength [lindex $grain_sides 1]]} {
+  fail "partition pins off the west edge: [lrange [lindex $grain_sides 1] 0 9]"
+} else {
+  pass "partition: [lindex $grain_sides 0] pins on the west edge"
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$grain getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+  } elseif {[string match DFF* $master] && ![string match *_sync* [$inst getName]]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+if {[llength $plain_flops]} {
+  fail "partition flops outside scan: [llength $plain_flops] ([lrange $plain_flops 0 4])"
+} else {
+  pass "partition: $scan_flops scan flops, no plain functional flop"
+}
+
+proc chain_count {block} {
+  set chains 0
+  for {set index 0} {$index < 16} {incr index} {
+    set port [$block findBTerm "scan_out\[$index\]"]
+    if {$port eq "NULL"} {
+      break
+    }
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr chains
+      }
+    }
+  }
+  return $chains
+}
+set grain_chains [chain_count $grain]
+if {$grain_chains != 8} {
+  fail "partition has $grain_chains stitched scan chains, 8 wanted"
+} else {
+  pass "partition: 8 scan chains"
+}
+
+proc check_macro_orientation {block pattern allowed} {
+  set wrong {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      incr count
+      if {[$inst getOrient] ni $allowed} {
+        lappend wrong "[$inst getName] [$inst getOrient]"
+      }
+      if {![$inst isFixed]} {
+        lappend wrong "[$inst getName] not fixed"
+      }
+    }
+  }
+  return [list $count $wrong]
+}
+lassign [check_macro_orientation $grain * {R0 MY}] count wrong
+if {[llength $wrong] || $count != 6} {
+  fail "partition macros: $count found, wrong: $wrong"
+} else {
+  pass "partition: 6 macros upright or mirrored, fixed"
+}
+
+set grain_cells [cell_area $grain]
+set grain_macros [macro_area $grain]
+
+proc top_signal_layer {block} {
+  set highest 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach box [$wire getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+      }
+    }
+  }
+  return $highest
+}
+set grain_layer [top_signal_layer $grain]
+if {$grain_layer > 6} {
+  fail "partition signal wires reach M$grain_layer"
+} else {
+  pass "partition: signal wires no higher than M6 (highest routed level $grain_layer, 0 before routing)"
+}
+
+# top level
+read_db $::env(MCTF_TOP_ODB)
+set top [ord::get_db_block]
+set top_sides [check_sides $top {blk_* west mv_* west axi_* north ref_clk north clk_core_out north dn_* east ahb_* south irq south hclk south hresetn south core_rst_n south scan_* south}]
+if {[llength [lindex $top_sides 1]]} {
+  fail "top pins on the wrong side: [lrange [lindex $top_sides 1] 0 9]"
+} else {
+  pass "top: [lindex $top_sides 0] pins on their sides"
+}
+
+foreach {pattern count} {*u_ref_bank* 16 *u_strip_buffer* 2 u_pll 1 u_grain 1} {
+  lassign [check_macro_orientation $top $pattern {R0 MY}] found wrong
+  if {[llength $wrong] || $found != $count} {
+    fail "top macros $pattern: $found found of $count, wrong: $wrong"
+  } else {
+    pass "top: $count $pattern upright or mirrored, fixed"
+  }
+}
+
+# flat utilization: every cell and macro of both levels over the top core
+set core [$top getCoreArea]
+set core_area [box_area $core]
+set grain_inst [$top findInst u_grain]
+set flat [expr {[cell_area $top] + [macro_area $top] - [microns [[$grain_inst getMaster] getWidth]] * [microns [[$grain_inst getMaster] getHeight]] + $grain_cells + $grain_macros}]
+set utilization [expr {100.0 * $flat / $core_area}]
+set target 53.0
+if {abs($utilization - $target) > 3.0} {
+  fail [format "flat utilization %.1f%%, target %.0f%% +- 3" $utilization $target]
+} else {
+  pass [format "flat utilization %.1f%% (%.0f um2 over a core of %.0f um2)" $utilization $flat $core_area]
+}
+
+# pll halo: no other instance, and no wire of a foreign net
+set pll [$top findInst u_pll]
+set pll_box [$pll getBBox]
+set halo [expr {round(4.0 * [$top getDbUnitsPerMicron])}]
+set halo_box [odb::Rect_create [expr {[$pll_box xMin] - $halo}] [expr {[$pll_box yMin] - $halo}] [expr {[$pll_box xMax] + $halo}] [expr {[$pll_box yMax] + $halo}]]
+set intruders {}
+foreach inst [$top getInsts] {
+  if {$inst eq $pll} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [$box xMin] < [$halo_box xMax] && [$box xMax] > [$halo_box xMin] && [$box yMin] < [$halo_box yMax] && [$box yMax] > [$halo_box yMin]} {
+    lappend intruders [$inst getName]
+  }
+}
+set pll_nets {}
+foreach iterm [$pll getITerms] {
+  if {[$iterm getNet] ne "NULL"} {
+    lappend pll_nets [[$iterm getNet] getName]
+  }
+}
+set foreign {}
+foreach net [$top getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getName] in $pll_nets || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach box [[$net getWire] getGeometry] {
+    if {[$box xMin] < [$halo_box xMax] && [$box xMax] > [$halo_box xMin] && [$box yMin] < [$halo_box yMax] && [$box yMax] > [$halo_box yMin]} {
+      lappend foreign [$net getName]
+      break
+    }
+  }
+}
+set blocked 0
+foreach blockage [$top getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= [$halo_box xMin] && [$box yMin] <= [$halo_box yMin] && [$box xMax] >= [$halo_box xMax] && [$box yMax] >= [$halo_box yMax]} {
+    set blocked 1
+  }
+}
+if {!$blocked} {
+  fail "no placement blockage covers the pll halo"
+} elseif {[llength $intruders]} {
+  fail "instances in the pll halo: [lrange $intruders 0 9]"
+} elseif {[llength $foreign]} {
+  fail "foreign signal wires in the pll halo: [lrange $foreign 0 9]"
+} else {
+  pass "pll halo: blocked, no instance, no foreign signal wire"
+}
+
+set top_layer [top_signal_layer $top]
+if {$top_layer > 7} {
+  fail "top signal wires reach M$top_layer"
+} else {
+  pass "top: signal wires no higher than M7 (highest routed level $top_layer, 0 before routing)"
+}
+
+# flow settings
+foreach {file variable wanted} [list flow/grain/config.mk MAX_ROUTING_LAYER M6 flow/top/config.mk MAX_ROUTING_LAYER M7 flow/common.mk MIN_ROUTING_LAYER M2] {
+  set text [read [open $file]]
+  if {![regexp -line "^export $variable = (\\S+)" $text -> value] || $value ne $wanted} {
+    fail "$file sets no $variable = $wanted"
+  } else {
+    pass "$file: $variable = $wanted"
+  }
+}
+
+puts "floorplan check: $failures failures"
+if {$failures} {
+  exit 1
+}

@@ -1,0 +1,30 @@
+include = "signoff/mctf_grain.limits.toml"
+design = "designs/mctf_grain.json"
+patience = 3
+
+[files]
+synth = "build/grain/results/asap7/mctf_grain/base/1_2_yosys.v"
+odb = "build/grain/results/asap7/mctf_grain/base/6_final.odb"
+gds = "build/grain/results/asap7/mctf_grain/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/mctf_grain_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/mctf_grain_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and are stitched into eight chains after floorplanning"

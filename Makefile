@@ -13,7 +13,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/botley_mctf/base
 # the platform list is replaced on the command line, because the platform overwrites DONT_USE_CELLS
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all test ci model-test unit-test bench-rtl \
+.PHONY: all test ci model-test unit-test bench-rtl grain-abstract top-floorplan floorplan-check-selftest \
 	grain-synth grain-place grain-cts grain-route grain-final grain-abstract \
 	top-synth top-place top-cts top-route top-final \
 	floorplan-check early signoff clean
@@ -51,9 +51,17 @@ grain-route: grain-cts
 grain-final: grain-route
 	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
 
+# a placed abstract lets the top level floorplan before the partition is routed
+grain-abstract:
+	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" ABSTRACT_SOURCE=3_place CORNERS=WC do-generate_abstract
+	cp $(GRAIN_RESULTS)/mctf_grain_WC.lib $(GRAIN_RESULTS)/mctf_grain_BC.lib
+
 # top level
 top-synth:
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
 
 top-place: top-synth
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" place
@@ -68,7 +76,11 @@ top-final: top-route
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
 
 floorplan-check:
-	openroad -exit -no_init scripts/floorplan_check.tcl
+	MCTF_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb MCTF_GRAIN_ODB=$(GRAIN_RESULTS)/3_place.odb \
+	  openroad -exit -no_init scripts/floorplan_check.tcl
+
+floorplan-check-selftest:
+	bash scripts/floorplan_check_selftest.sh $(TOP_RESULTS)/2_floorplan.odb $(GRAIN_RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/grain $(BUILD)/top $(BUILD)/signoff

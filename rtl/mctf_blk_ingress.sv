@@ -7,7 +7,8 @@ module mctf_blk_ingress (
   input  logic        pred_arrival,
   output logic        src_valid,
   output logic [23:0] src_data,
-  input  logic        src_take
+  input  logic        src_take,
+  output logic        frame_start
 );
 
   localparam int DEPTH = 4;
@@ -19,6 +20,7 @@ module mctf_blk_ingress (
   logic              keep;
   logic              discard;
   logic              discard_next;
+  logic              start_held;
   logic signed [3:0] surplus;
   logic signed [3:0] surplus_next;
 
@@ -40,6 +42,18 @@ module mctf_blk_ingress (
       ready_seen <= 1'b0;
     end else begin
       ready_seen <= blk_ready;
+    end
+  end
+
+  // a start-of-frame beat starts the reference fetch on arrival, before it is accepted,
+  // because the fetch of the first window is what lets it be accepted
+  assign frame_start = beat_valid & beat_data[20] & !start_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_held <= 1'b0;
+    end else begin
+      start_held <= beat_valid & beat_data[20];
     end
   end
 

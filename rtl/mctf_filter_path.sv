@@ -26,7 +26,8 @@ module mctf_filter_path (
   output logic [9:0]   smp_src,
   output logic [9:0]   smp_den,
   output logic         smp_sob,
-  output logic         smp_eof
+  output logic         smp_eof,
+  output logic         frame_start
 );
 
   // the filter holds one credit for each fifo entry and one for the port register
@@ -59,7 +60,8 @@ module mctf_filter_path (
     .pred_arrival(pred_arrival),
     .src_valid   (src_valid),
     .src_data    (src_data),
-    .src_take    (src_take)
+    .src_take    (src_take),
+    .frame_start (frame_start)
   );
 
   mctf_mv_ingress u_mv_ingress (

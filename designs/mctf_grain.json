@@ -39,16 +39,19 @@
  "bench": {
   "top": "botley_mctf_tb",
   "files": [
+   "rtl/botley_mctf.sv",
    "rtl/mctf_ahb_slave.sv",
    "rtl/mctf_axi_port.sv",
    "rtl/mctf_blk_ingress.sv",
    "rtl/mctf_bridge_core.sv",
    "rtl/mctf_bridge_fabric.sv",
+   "rtl/mctf_clock_mux.sv",
    "rtl/mctf_core_regs.sv",
    "rtl/mctf_egress.sv",
    "rtl/mctf_error_unit.sv",
    "rtl/mctf_fabric_regs.sv",
    "rtl/mctf_fetch_bursts.sv",
+   "rtl/mctf_fetch_lanes.sv",
    "rtl/mctf_fetch_writer.sv",
    "rtl/mctf_filter.sv",
    "rtl/mctf_filter_path.sv",
@@ -56,6 +59,7 @@
    "rtl/mctf_interp.sv",
    "rtl/mctf_interp_filter.sv",
    "rtl/mctf_mv_ingress.sv",
+   "rtl/mctf_pll.sv",
    "rtl/mctf_pred_address.sv",
    "rtl/mctf_pred_queue.sv",
    "rtl/mctf_pred_sequencer.sv",
@@ -63,6 +67,7 @@
    "rtl/mctf_ref_fetcher.sv",
    "rtl/mctf_ref_read.sv",
    "rtl/mctf_reg_bridge.sv",
+   "rtl/mctf_reset_ctrl.sv",
    "rtl/mctf_reset_sync.sv",
    "rtl/mctf_sram_256x64.sv",
    "rtl/mctf_strip_buffers.sv",
@@ -83,7 +88,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=backpressure +seed=1",
+   "+test=edges",
+   "+test=grain",
+   "+test=onebin",
+   "+test=keep",
+   "+test=solver_reset",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=reset_phases +seed=3",
+   "+test=lock_drop +pll_lock_drop_ns=6000 +pll_lock_drop_width_ps=1000",
+   "+test=pll_program"
   ],
   "instance": "dut.u_grain"
  },

@@ -163,8 +163,10 @@ First reading
      - Holding ``blk_ready``, ``mv_ready`` and ``dn_valid`` low by the reset needs a gate
        after the register, against the rule that every output comes from a register.
      - An AND gate after each of the three registers, driven by the asynchronously
-       asserted core reset, as the only exceptions.
-     - Reset checker in every bench run, the four-state simulation
+       asserted core reset, as the only exceptions. A fourth gate, on ``axi_arvalid`` from
+       the AXI port reset, was added when the bench found ARVALID high during ``hresetn``
+       with ``clk_core`` stopped.
+     - Reset checker in every bench run, ``reset_phases``, the four-state simulation
    * - R17
      - minor
      - "Completes at once with an error" is not an AHB-Lite response.

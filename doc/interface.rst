@@ -286,13 +286,12 @@ behind the port is in reset.
 The block and vector inputs go straight into registers. ``dn_ready`` and ``axi_arready``
 drive only the load enables of their beat registers, and ``axi_rvalid`` and the AHB
 address phase drive decode logic. Every output comes from a register, apart from the
-reset gates on ``blk_ready``, ``mv_ready`` and ``dn_valid``.
+reset gates on ``blk_ready``, ``mv_ready``, ``dn_valid`` and ``axi_arvalid``.
 
-While ``hresetn`` is low the PLL is held in reset and ``clk_core`` is stopped, so the AXI
-outputs keep the value of the last core clock edge. They are cleared at the first core
-clock edges after the PLL restarts, before it locks. The NoC router is reset with
-``hresetn`` and clocked from ``clk_core_out``, and must ignore them until its own reset has
-been released on that clock.
+While ``hresetn`` is low the PLL is held in reset and ``clk_core`` is stopped. The gate on
+``axi_arvalid`` holds it low from the moment ``hresetn`` falls, as AXI requires during
+reset. The other AXI outputs keep the value of the last core clock edge until the clock
+restarts, which AXI allows.
 
 Partition ports
 ===============
@@ -514,8 +513,10 @@ AHB-Lite slave
 * Unmapped addresses read 0 and ignore writes, with an OKAY response. Unmapped words in
   0x100 to 0x3FF take the bridge's wait states and are refused like other core addresses
   while the core is in reset. Writes to read-only registers are ignored.
-* After ``hresetn`` rises, a transfer may start in the first ``hclk`` cycle and is served
-  normally.
+* The fabric reset ends on the second ``hclk`` rising edge after ``hresetn`` rises, when
+  its synchronizer releases. The first transfer may have its address phase in the cycle
+  after that edge and is served normally. An address phase in the two cycles before it
+  is not seen by the slave, so the bus master must not start one there.
 
 Registers
 =========

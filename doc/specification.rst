@@ -607,7 +607,9 @@ Every functional register has a synchronous reset, because no ASAP7 scan flop ha
 asynchronous one. ``blk_ready``, ``mv_ready`` and ``dn_valid`` pass an AND gate after
 their registers, driven by the asynchronously asserted core reset. They are held low as
 soon as a core reset begins, even while ``clk_core`` is stopped, until the core reset is
-released. These three gates are the only outputs that do not come straight from a
+released. ``axi_arvalid`` passes a fourth gate, driven by the asynchronously asserted AXI
+port reset, because AXI requires ARVALID low during ``hresetn`` while ``clk_core`` is
+stopped. These four gates are the only outputs that do not come straight from a
 register. No other port can accept a transfer from logic in reset. The AXI port is not in
 reset during a core reset of other origin, and the AHB slave answers every core access
 with ERROR while the core is in reset.

@@ -13,6 +13,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_MEMORY_MAX_BITS = 8192
 
 # repair and clocks
 export HOLD_SLACK_MARGIN = 15

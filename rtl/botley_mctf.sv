@@ -122,6 +122,7 @@ module botley_mctf (
   logic         blk_ready_reg;
   logic         mv_ready_reg;
   logic         dn_valid_reg;
+  logic         axi_arvalid_reg;
 
   logic         smp_valid;
   logic [1:0]   smp_plane;
@@ -293,7 +294,7 @@ module botley_mctf (
     .rd_data         (rd_data),
     .axi_araddr      (axi_araddr),
     .axi_arlen       (axi_arlen),
-    .axi_arvalid     (axi_arvalid),
+    .axi_arvalid     (axi_arvalid_reg),
     .axi_arready     (axi_arready),
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
@@ -364,6 +365,9 @@ module botley_mctf (
   assign blk_ready = blk_ready_reg & core_reset_n;
   assign mv_ready = mv_ready_reg & core_reset_n;
   assign dn_valid = dn_valid_reg & core_reset_n;
+
+  // axi requires arvalid low during reset, and clk_core stops while hresetn holds the pll in reset
+  assign axi_arvalid = axi_arvalid_reg & axi_rst_n;
 
   // grain partition
   mctf_grain u_grain (

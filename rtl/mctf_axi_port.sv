@@ -35,7 +35,8 @@ module mctf_axi_port (
   assign burst_done = axi_rvalid & axi_rready & axi_rlast;
 
   // the count includes the burst waiting in the address register
-  assign request_accept = request_valid & (~axi_arvalid | axi_arready) & ~draining & ~outstanding[5];
+  // the core reset is sampled here too, so no request from before it reaches the bus
+  assign request_accept = request_valid & rst_n & (~axi_arvalid | axi_arready) & ~draining & ~outstanding[5];
 
   // system reset only, so bursts issued before a core reset stay counted
   always_ff @(posedge clk) begin

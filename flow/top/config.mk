@@ -12,7 +12,9 @@ export GRAIN_VIEWS ?= $(PROJECT_ROOT)/build/grain/results/asap7/mctf_grain/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PROJECT_ROOT)/views/mctf_pll.lef \
                          $(GRAIN_VIEWS)/mctf_grain.lef
-export ADDITIONAL_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib \
+                        $(ASAP7_LIB)/fakeram_256x128.lib \
+                        $(ASAP7_LIB)/fakeregfile_64x64.lib
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                       $(PROJECT_ROOT)/views/mctf_pll_ss.lib $(GRAIN_VIEWS)/mctf_grain_WC.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \

@@ -77,6 +77,7 @@ top-final: top-route
 
 floorplan-check:
 	MCTF_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb MCTF_GRAIN_ODB=$(GRAIN_RESULTS)/3_place.odb \
+	  MCTF_GRAIN_FLOORPLAN_ODB=$(GRAIN_RESULTS)/2_floorplan.odb \
 	  openroad -exit -no_init scripts/floorplan_check.tcl
 
 floorplan-check-selftest:

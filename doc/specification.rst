@@ -423,12 +423,19 @@ a read-modify-write in one domain. Software never reads the file.
 Solver
 ------
 
-The solver is a sequenced FP32 unit with an adder, a multiplier, a divider and a square
-root, each pipelined for the core clock. It starts when a frame end is recorded, no
-PENDING block remains and the lanes are idle, and it has the covariance sums and the
-histogram to itself until it has published and cleared them. The lanes wait while it
-runs. Its run time is to be measured in the grain run, and its budget is the vertical
-blanking of about 792,000 cycles.
+The solver is a sequenced FP32 unit with a pipelined adder (5 cycles), a multiplier that
+takes an operation every third cycle (7 cycles of latency), and a divider and a square root
+that produce one bit a cycle. It starts when a frame end is recorded, no PENDING block
+remains and the lanes are idle, and it has the covariance macros and the histogram to
+itself until it has published and cleared them. The lanes wait while it runs. A solve of
+three planes takes about 81,000 cycles in the unit bench, against the vertical blanking
+of about 792,000 cycles.
+
+The factor L is kept in the covariance macro of the plane being solved, in words 176 to
+250, which the sums never use (at most 175 words). Four FP32 values share a word, packed
+column by column, and a word is written when it is full or its column ends, because the
+macro has no write mask. The pivots, one row of products and the substitution vectors
+stay in registers. The clear after publication wipes these words with the sums.
 
 **Arithmetic.** Add, subtract, multiply, divide, square root and integer-to-float
 conversion round to nearest even. A subnormal input reads as zero, and a subnormal result

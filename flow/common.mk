@@ -16,6 +16,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # repair and clocks
+export REMOVE_ABC_BUFFERS = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1

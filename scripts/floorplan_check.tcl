@@ -148,8 +148,6 @@ if {[llength $wrong] || $count != 6} {
   pass "partition: 6 macros upright or mirrored, fixed"
 }
 
-set grain_cells [cell_area $grain]
-set grain_macros [macro_area $grain]
 
 proc top_signal_layer {block} {
   set highest 0
@@ -176,6 +174,11 @@ if {$grain_layer > 6} {
 } else {
   pass "partition: signal wires no higher than M6 (highest routed level $grain_layer, 0 before routing)"
 }
+
+# partition areas at floorplan, for the flat utilization
+read_db $::env(MCTF_GRAIN_FLOORPLAN_ODB)
+set grain_cells [cell_area [ord::get_db_block]]
+set grain_macros [macro_area [ord::get_db_block]]
 
 # top level
 read_db $::env(MCTF_TOP_ODB)

@@ -19,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_db $work/grain_bad.odb
 TCL
 
-if MCTF_TOP_ODB=$top MCTF_GRAIN_ODB=$work/grain_bad.odb openroad -exit -no_init scripts/floorplan_check.tcl > "$work/check.log" 2>&1; then
+if MCTF_TOP_ODB=$top MCTF_GRAIN_ODB=$work/grain_bad.odb MCTF_GRAIN_FLOORPLAN_ODB=$grain openroad -exit -no_init scripts/floorplan_check.tcl > "$work/check.log" 2>&1; then
   echo "floorplan check passed a partition with a turned macro"
   exit 1
 fi

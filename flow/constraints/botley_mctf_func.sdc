@@ -67,11 +67,14 @@ set_output_delay {*}$core -min 0 [get_ports {dn_data[*] dn_valid}]
 
 # scan ports idle in this mode, held to half a core period
 set scan_in_ports [get_ports {scan_in[*]}]
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  lappend scan_in_ports [get_ports scan_en]
-}
 set_input_delay {*}$core -max 420 $scan_in_ports
 set_input_delay {*}$core -min 0 $scan_in_ports
+
+# the flow leaves scan_en free so that shift paths get hold repair; it is static in this mode,
+# so its tree gets the whole period
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core 0 [get_ports scan_en]
+}
 set_output_delay {*}$core -max 420 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 

@@ -37,11 +37,14 @@ foreach macro {fakeregfile_64x64 fakeram_256x128} {
 # both sides of every boundary signal are registered, so the wire between the two registers gets half the period
 set core [at_mean_arrival clk_core]
 
-set boundary_inputs [get_ports {rst_n smp_* cfg_* scan_in[*]}]
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  lappend boundary_inputs [get_ports scan_en]
-}
+set boundary_inputs [get_ports {rst_n smp_* cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*] scan_in[*]}]
 set_input_delay {*}$core -max 420 $boundary_inputs
 set_input_delay {*}$core -min 0 $boundary_inputs
+
+# the flow leaves scan_en free so that shift paths get hold repair; it is static in this mode,
+# so its tree gets the whole period
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core 0 [get_ports scan_en]
+}
 set_output_delay {*}$core -max 420 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -32,7 +32,7 @@ foreach macro {fakeregfile_64x64 fakeram_256x128} {
 # partition boundary, half a scan period
 set scan [at_mean_arrival scan_clk]
 
-set boundary_inputs [get_ports {rst_n smp_* cfg_* scan_in[*]}]
+set boundary_inputs [get_ports {rst_n smp_* cfg_wr cfg_rd cfg_addr[*] cfg_wdata[*] scan_in[*]}]
 set_input_delay {*}$scan -max 2500 $boundary_inputs
 set_input_delay {*}$scan -min 0 $boundary_inputs
 set_output_delay {*}$scan -max 2500 [all_outputs]

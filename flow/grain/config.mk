@@ -14,8 +14,8 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export DIE_AREA = 0 0 120.096 172.26
-export CORE_AREA = 1.08 1.08 119.016 171.18
+export DIE_AREA = 0 0 132.192 183.6
+export CORE_AREA = 1.08 1.08 131.112 182.52
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/grain_macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/scripts/grain_pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/grain_pdn.tcl

@@ -1,22 +1,6 @@
 # macro columns along the east edge, pins facing west into 22 um channels
 
-proc macros_matching {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  return [lsort -dictionary -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $found]
-}
-
-proc place_at {inst x y} {
-  set site_width 0.054
-  set row_height 0.27
-  set x [expr {round($x / $site_width) * $site_width}]
-  set y [expr {round($y / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-}
+source [file join [file dirname [info script]] floorplan_util.tcl]
 
 set core [[ord::get_db_block] getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -37,19 +21,19 @@ set channel 22.0
 
 # east column: luma and cb sums
 set east_x [expr {$core_right - $macro_width}]
-place_at [lindex $covariance 0] $east_x $core_bottom
-place_at [lindex $covariance 1] $east_x [expr {$core_top - $macro_height}]
+place_at [lindex $covariance 0] $east_x $core_bottom R0
+place_at [lindex $covariance 1] $east_x [expr {$core_top - $macro_height}] R0
 
 # second column: the two residual macros, read by the window generator
 set middle_x [expr {$east_x - $channel - $macro_width}]
-place_at [lindex $residual 0] $middle_x $core_bottom
-place_at [lindex $residual 1] $middle_x [expr {$core_top - $macro_height}]
+place_at [lindex $residual 0] $middle_x $core_bottom R0
+place_at [lindex $residual 1] $middle_x [expr {$core_top - $macro_height}] R0
 
 # south edge: cr sums
 set south_x [expr {$middle_x - $channel - $macro_width}]
-place_at [lindex $covariance 2] $south_x $core_bottom
+place_at [lindex $covariance 2] $south_x $core_bottom R0
 
 # histogram file above the cr sums
 set histogram_width 8.36
 set histogram_height 28.0
-place_at [lindex $histogram 0] [expr {$middle_x - $channel - $histogram_width}] [expr {$core_top - $histogram_height}]
+place_at [lindex $histogram 0] [expr {$middle_x - $channel - $histogram_width}] [expr {$core_top - $histogram_height}] R0

@@ -28,7 +28,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend ordered [list $inst $row $key]
   }
   set ordered [lsort -integer -index 2 $ordered]
-  set ordered [lsort -integer -stable -index 1 $ordered]
+  set ordered [lsort -integer -index 1 $ordered]
 
   set scan_in [$block findNet "scan_in\[$chain\]"]
   set scan_out_port [$block findBTerm "scan_out\[$chain\]"]

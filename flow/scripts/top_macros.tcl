@@ -1,22 +1,6 @@
 # three bands from west to east: ingress and strip buffers, the reference banks, the grain partition
 
-proc macros_matching {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  return [lsort -dictionary -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $found]
-}
-
-proc place_at {inst x y orientation} {
-  set site_width 0.054
-  set row_height 0.27
-  set x [expr {round($x / $site_width) * $site_width}]
-  set y [expr {round($y / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-}
+source [file join [file dirname [info script]] floorplan_util.tcl]
 
 set core [[ord::get_db_block] getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]

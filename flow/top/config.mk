@@ -21,8 +21,8 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                       $(PROJECT_ROOT)/views/mctf_pll_ff.lib $(GRAIN_VIEWS)/mctf_grain_BC.lib
 
 # floorplan
-export DIE_AREA = 0 0 316.008 190.08
-export CORE_AREA = 1.08 1.08 314.928 189.0
+export DIE_AREA = 0 0 322.704 216.0
+export CORE_AREA = 1.08 1.08 321.624 214.92
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl

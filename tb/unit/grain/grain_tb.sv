@@ -341,14 +341,31 @@ module grain_tb;
     cfg_wr    = 1'b0;
   endtask
 
-  task automatic wait_done();
+  // while the solver runs: BUSY set, the last published copy still readable
+  task automatic wait_done(input int run);
     int previous;
+    logic [31:0] data;
+    logic [31:0] want;
     previous = done_pulses;
+    while (!dut.solver_start) begin
+      @(posedge clk);
+    end
+    cfg_read(2, data);
+    check(data[8] == 1'b1, $sformatf("run %0d GRAIN_STATUS.BUSY while the solver runs", run));
+    want = 32'd0;
+    if (run > 1) begin
+      for (int c = 0; c < 4; c++) begin
+        want[8 * c +: 8] = 8'(c * 3 + (run - 1) * 17);
+      end
+    end
+    cfg_read(16, data);
+    check(data == want, $sformatf("run %0d COEF_Y word 0 keeps the published copy while the solver runs", run));
     while (done_pulses == previous) begin
       @(posedge clk);
     end
     @(posedge clk);
     check(grain_done == 1'b0, "grain_done is a single-cycle pulse");
+    check(dut.u_solver.scratch_errors == 0, $sformatf("run %0d solver scratch words written and read back", run));
   endtask
 
   // published results over the register port
@@ -481,7 +498,7 @@ module grain_tb;
     clear_expect();
     add_block(0);
     add_block(2);
-    wait_done();
+    wait_done(1);
     check(dut.u_solver.seen_no_pick == 1'b0, "run 1 no_pick low");
     check(dut.u_solver.seen_threshold == 24'hffff40, "run 1 count_threshold reaches the solver");
     check(dut.u_solver.seen_pivot == 32'h4000_0000, "run 1 pivot_min reaches the solver");
@@ -494,7 +511,7 @@ module grain_tb;
     clear_expect();
     add_block(3);
     add_block(6);
-    wait_done();
+    wait_done(2);
     compare_sums("run 2 (b3 + b6, sums cleared after run 1)");
     check_published(2, 2);
     begin
@@ -510,13 +527,30 @@ module grain_tb;
     cfg_write(4, 32'd0);
     cfg_read(4, data);
     check(data == 32'd0, "SAT_COUNT write clears");
-    check(done_pulses == 2, $sformatf("grain_done pulses %0d", done_pulses));
     check(scan_out == 8'd0, "scan_out low");
+
+    // core reset in the middle of a pick, then a one-block frame
+    send_block(1, 1'b0, 0);
+    repeat (12000) @(negedge clk);
+    check(dut.u_window_gen.running == 1'b1, "pick in progress before the reset");
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    cfg_read(5, data);
+    check(data == 32'd0, "FRAME_COUNT cleared by reset");
+    cfg_read(16, data);
+    check(data == 32'd0, "COEF_Y cleared by reset");
+    send_block(5, 1'b1, 5);
+    clear_expect();
+    add_block(5);
+    wait_done(1);
+    compare_sums("run after reset (b5 alone, sums cleared by reset)");
+    check_published(1, 1);
 
     foreach (pick_cycles[k]) begin
       $display("pick %0d took %0d cycles", k, pick_cycles[k]);
     end
-    check(pick_cycles.size() == 4, $sformatf("four picks (%0d)", pick_cycles.size()));
+    check(pick_cycles.size() == 5, $sformatf("five completed picks (%0d)", pick_cycles.size()));
     $display("saturated samples %0d, cycles %0d", saturations, cycle);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

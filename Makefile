@@ -13,7 +13,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/botley_mctf/base
 # the platform list is replaced on the command line, because the platform overwrites DONT_USE_CELLS
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all test ci model-test unit-test bench-rtl grain-abstract top-floorplan floorplan-check-selftest \
+.PHONY: all test ci model-test unit-test bench-rtl grain-abstract top-floorplan floorplan-check-selftest grain-place-repair top-place-repair \
 	grain-synth grain-place grain-cts grain-route grain-final grain-abstract \
 	top-synth top-place top-cts top-route top-final \
 	floorplan-check early signoff clean
@@ -42,6 +42,9 @@ grain-synth:
 grain-place: grain-synth
 	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" place
 
+grain-place-repair: grain-place
+	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" place_repair_timing
+
 grain-cts: grain-place
 	$(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
 
@@ -65,6 +68,9 @@ top-floorplan: top-synth
 
 top-place: top-synth
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+
+top-place-repair: top-place
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" place_repair_timing
 
 top-cts: top-place
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" cts

@@ -379,7 +379,7 @@ every output comes from a register. All signal pins are on its west edge.
 The filter sends, for each pixel of a block in raster order, its luma sample and then
 its chroma sample. The chroma of an even pixel x is Cb at chroma column x / 2, and that of
 an odd pixel is Cr at chroma column (x - 1) / 2. A block is exactly 2,048 samples.
-``smp_valid`` may have gaps, but the order never changes. ``N_LANES`` (12) is the only
+``smp_valid`` may have gaps, but the order never changes. ``N_LANES`` (8) is the only
 parameter.
 
 Streams
@@ -791,7 +791,7 @@ port in the same cycle, or states that their order is free.
        two such frame ends count as one and the picks of both frames go into one
        publication. The next frame must not end before the FRAME_DONE of the previous
        one. At 4K a frame lasts 19.8 million cycles, far longer than the last pick (about
-       58,400 cycles) and the solver run that precede FRAME_DONE.
+       87,000 cycles) and the solver run that precede FRAME_DONE.
    * - Block or vector beats of an interrupted frame after a core reset
      - Accepted and discarded up to the next SOF or ``mv_sof``.
    * - Read data of bursts issued before a core reset

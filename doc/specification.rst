@@ -56,8 +56,10 @@ parallel and signed off partition first, and the whole is also timed flat. The c
 ceilings of sign-off are twice the estimates above, as margin for synthesis settings.
 
 The partition has one parameter, ``N_LANES``, the number of covariance lanes. It may
-range from 8 to 16 and is 12, the value that brings the total nearest the estimate of
-50,000 cells.
+range from 8 to 16. It is set to 8. The first synthesis gave about 72,700 cells for the
+top level and about 58,700 for the partition at 12 lanes, well above the estimate of
+50,000 in all, so the smallest accepted value is the one nearest the estimate (run record
+runs/001_first_synthesis.rst).
 
 Data format
 ===========
@@ -381,13 +383,14 @@ sample::
 That gives E = 324 entries for luma and 350 for each chroma plane. In pass k of a plane,
 lane l accumulates entry e = k N_LANES + l (idle when e >= E), the signed 8 x 8 product
 of its two operands over the valid positions. At the end of the pass each lane's sum is
-added into the plane's covariance sums. A plane takes ceil(E / N_LANES) passes. At 12
-lanes a pick is 27 passes of 1,024 cycles for luma and 2 x 30 passes of 512 cycles for
-chroma, 58,368 cycles in all plus a short tail for the last unload. A frame period
-therefore allows about 340 picks.
+added into the plane's covariance sums. A plane takes ceil(E / N_LANES) passes, so
+N_LANES must be even (the two entries of a covariance word are updated together). At 8
+lanes a pick is 41 passes of 1,024 cycles for luma and 2 x 44 passes of 512 cycles for
+chroma, 87,040 cycles in all plus a short tail for the last unload. A frame period
+therefore allows about 227 picks.
 
-The window is registered at the generator and again at each group of four lanes, so
-each hop is one register stage. The lanes are kept apart in synthesis so that equal
+The window leaves the generator's delay-line registers through one plane select and is
+registered again at each group of four lanes, so each hop is one register stage. The lanes are kept apart in synthesis so that equal
 registers are not merged across them, and each group has its own clock gate.
 
 Covariance sums
@@ -399,7 +402,7 @@ the other bits zero. Luma uses 162 words and each chroma plane 175. Both entries
 word are updated in one read-modify-write, and the adder forwards its result when
 consecutive updates hit one word, so no update reads a word before its last write has
 landed. A product is at most 2^14 in magnitude, so one pick adds at most 754 x 2^14,
-about 2^23.6, and 340 picks about 2^32, well inside 48 bits.
+about 2^23.6, and 227 picks about 2^31.5, well inside 48 bits.
 
 Macro contents are undefined at power-up. After every core reset, and after each
 publication, the partition clears every covariance sum and histogram bin before it accepts

@@ -28,3 +28,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into eight chains after floorplanning"
+
+# the rest of the top level, where the partition is tested
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "mctf_pll"
+lef = "views/mctf_pll.lef"
+lib = { slow = "views/mctf_pll_ss.lib", typical = "views/mctf_pll_tt.lib", fast = "views/mctf_pll_ff.lib" }
+model = ["views/mctf_pll_model.v"]

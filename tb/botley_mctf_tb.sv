@@ -216,6 +216,9 @@ module botley_mctf_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", ref_period))
       ref_period = 6.734;
+    // the partition is tested here too, and its first clock is the core clock, eight reference periods
+    if (ref_period < 2.0)
+      ref_period = 8.0 * ref_period;
     forever begin
       #(ref_period / 2.0);
       ref_clk = ~ref_clk;

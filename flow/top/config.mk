@@ -2,7 +2,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 export DESIGN_NAME = botley_mctf
 export DESIGN_NICKNAME = botley_mctf
-export VERILOG_FILES = $(shell python3 $(PROJECT_ROOT)/flow/scripts/design_files.py $(PROJECT_ROOT)/design.json)
+export VERILOG_FILES = $(shell python3 $(PROJECT_ROOT)/flow/scripts/design_files.py design.json --hardened designs/mctf_grain.json flow/top/mctf_grain_blackbox.sv)
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/botley_mctf_func.sdc
 export MCTF_SDC_FILE = $(SDC_FILE)
 export SYNTH_BLACKBOXES = mctf_grain mctf_pll

@@ -9,48 +9,49 @@ FRACTION = 0x007FFFFF
 CANONICAL_NAN = 0x7FC00000
 
 
+SMALLEST_NORMAL = 2.0 ** -126
+POSITIVE_ZERO = np.float32(0.0)
+NEGATIVE_ZERO = np.float32(-0.0)
+
+
 def to_bits(value):
-    return int(np.array([value], dtype=np.float32).view(np.uint32)[0])
+    return int(np.float32(value).view(np.uint32))
 
 
 def from_bits(bits):
-    return np.array([bits & 0xFFFFFFFF], dtype=np.uint32).view(np.float32)[0]
+    return np.uint32(bits & 0xFFFFFFFF).view(np.float32)
 
 
 def flush(value):
-    bits = to_bits(value)
-    if bits & EXPONENT == 0:
-        return from_bits(bits & SIGN)
-    return np.float32(value)
+    value = np.float32(value)
+    if 0.0 < abs(float(value)) < SMALLEST_NORMAL:
+        return NEGATIVE_ZERO if np.signbit(value) else POSITIVE_ZERO
+    return value
 
 
 def is_nan_bits(bits):
     return (bits & EXPONENT) == EXPONENT and (bits & FRACTION) != 0
 
 
+# overflow and invalid results are expected, callers run these under np.errstate
 def add(a, b):
-    with np.errstate(all="ignore"):
-        return flush(flush(a) + flush(b))
+    return flush(flush(a) + flush(b))
 
 
 def sub(a, b):
-    with np.errstate(all="ignore"):
-        return flush(flush(a) - flush(b))
+    return flush(flush(a) - flush(b))
 
 
 def mul(a, b):
-    with np.errstate(all="ignore"):
-        return flush(flush(a) * flush(b))
+    return flush(flush(a) * flush(b))
 
 
 def div(a, b):
-    with np.errstate(all="ignore"):
-        return flush(np.float32(flush(a) / flush(b)))
+    return flush(np.float32(flush(a) / flush(b)))
 
 
 def sqrt(a):
-    with np.errstate(all="ignore"):
-        return flush(np.sqrt(flush(a)))
+    return flush(np.sqrt(flush(a)))
 
 
 def from_int(value):
@@ -105,6 +106,7 @@ def entry_index(i, j, taps):
     return i * taps - i * (i - 1) // 2 + (j - i)
 
 
+@np.errstate(all="ignore")
 def solve_plane(sums, taps, pivot_min, pivots=None):
     matrix = [[None] * taps for _ in range(taps)]
     for i in range(taps):
@@ -162,6 +164,7 @@ PLANE_TAPS = (24, 25, 25)
 PLANE_FIRST = (0, 24, 49)
 
 
+@np.errstate(all="ignore")
 def solve(case):
     coefficients = list(case["previous_coefficients"])
     shift_field = case["previous_shift"]

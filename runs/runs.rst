@@ -1,0 +1,30 @@
+Runs
+====
+
+Slack is at the slow corner in ps, with placement parasitics before the clock tree and
+extracted parasitics after routing. Area is the flow's design area in um2 (cells and
+macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 001_first_synthesis
+     - 4489cc2
+     - both
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 21,556 top, 14,646 partition

@@ -132,8 +132,7 @@
  "flow": {
   "config": "flow/top/config.mk",
   "sdc": [
-   "flow/constraints/botley_mctf_func.sdc",
-   "flow/constraints/botley_mctf_shift.sdc"
+   "flow/constraints/botley_mctf_func.sdc"
   ]
  },
  "goal": {

@@ -113,8 +113,7 @@
  "flow": {
   "config": "flow/grain/config.mk",
   "sdc": [
-   "flow/constraints/mctf_grain_func.sdc",
-   "flow/constraints/mctf_grain_shift.sdc"
+   "flow/constraints/mctf_grain_func.sdc"
   ]
  },
  "goal": {

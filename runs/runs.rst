@@ -28,3 +28,13 @@ macros).
      - none
      - none
      - 21,556 top, 14,646 partition
+   * - 002_partition_placement
+     - 957c68a
+     - partition
+     - placement, timing repair
+     - -144.5
+     - -1,364
+     - +16.8
+     - not routed
+     - not routed
+     - 15,045

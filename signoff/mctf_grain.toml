@@ -39,3 +39,20 @@ name = "mctf_pll"
 lef = "views/mctf_pll.lef"
 lib = { slow = "views/mctf_pll_ss.lib", typical = "views/mctf_pll_tt.lib", fast = "views/mctf_pll_ff.lib" }
 model = ["views/mctf_pll_model.v"]
+
+# partition boundary: both sides registered, half the period for the wire between them
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0

@@ -17,8 +17,10 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
+# functional mode: both clock muxes pass the functional clocks
 set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan enable held off in functional mode, left free in the flow for hold repair
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -12,7 +12,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
+# shift mode: both clock muxes pass scan_clk
 set_case_analysis 1 [get_ports scan_mode]
+# every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -11,6 +11,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan enable held off in functional mode, left free in the flow for hold repair
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -11,6 +11,7 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
+# shift mode: every flop shifts
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -13,13 +13,14 @@ arguments = sys.argv[1:]
 files = json.load(open(os.path.join(root, arguments[0])))["files"]
 if "--hardened" in arguments:
     index = arguments.index("--hardened")
-    part_files = set(json.load(open(os.path.join(root, arguments[index + 1])))["files"])
+    part = json.load(open(os.path.join(root, arguments[index + 1])))
+    part_files = set(part["files"])
     stub = arguments[index + 2]
     top_files = set()
     for name in files:
         if name not in part_files:
             top_files.add(name)
-    shared = {name for name in part_files if any(
+    shared = {name for name in part_files if os.path.basename(name)[:-3] != part["top"] and any(
         os.path.basename(name)[:-3] in open(os.path.join(root, other)).read() for other in top_files)}
     files = [name for name in files if name not in part_files or name in shared] + [stub]
 files = [os.path.join(root, name) for name in files]

@@ -30,5 +30,9 @@ lanes and their group registers in the channel, so that no lane can stretch. Bef
 the first outline (120.1 x 172.8 um) had placed at 76% utilization and was enlarged
 (run 001).
 
+The picture (runs/layout.png, made by scripts/layout_picture.py from the repaired placement)
+shows the lanes (red) filling the channel between the residual and covariance columns, and
+the solver (olive) spread over the west half and the south channels.
+
 Not run: clock tree, routing, and the shift mode's hold, which the flow repairs only once
 the tree exists.

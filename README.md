@@ -16,13 +16,20 @@ the run that measured it; `signoff/pending` lists every open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS | 841.75 ps met | not yet measured | |
-| hold at FF | met | not yet measured | |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | flow setting |
-| flat utilization at floorplan | 53% | not yet measured | |
+| clk_core setup at SS, partition | 841.75 ps met | -144.5 ps after placement and repair (one lane spread by the placer) | runs/002, commit 957c68a |
+| clk_core setup at SS, top level | 841.75 ps met | not yet placed | |
+| hold at FF | met | not yet measured (no clock tree) | |
+| SLVT share | at most 25% of cells | 0% (the flow uses LVT and RVT only) | flow/common.mk |
+| flat utilization at floorplan | 53% | outlines sized for 52.9% from the synthesized area; the floorplan check measures it | runs/001 |
 | static IR drop | 1.6% top, 0.4% partition | not yet measured | |
-| strip latency | at most 18 cycles | not yet measured | |
-| throughput | at least 999 samples per 1000 cycles | not yet measured | |
+| strip latency | at most 18 cycles | 15 cycles (bench_strip_latency_cycles) | sign-off bench run, commit 957c68a |
+| throughput | at least 999 samples per 1000 cycles | 1000 (bench_samples_per_kcycle) | sign-off bench run, commit 957c68a |
+| bench on RTL | every run passes | 12 of 12 runs pass at both levels | sign-off bench run, commit 957c68a |
+| mutants | 85% and 70% caught | not run: the grain run fails on the RTL as Yosys reads it | signoff/pending |
+
+The partition's placement (runs/layout.png) shows the lanes in red between the residual
+and covariance columns and the solver in olive. Open items: the mutant check, the placement
+slack of the partition, the top level's placement, and everything from the clock tree on.
 
 ## Layout of the repository
 

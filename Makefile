@@ -13,7 +13,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/botley_mctf/base
 # the platform list is replaced on the command line, because the platform overwrites DONT_USE_CELLS
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all test ci model-test unit-test bench-rtl grain-abstract top-floorplan floorplan-check-selftest grain-place-repair top-place-repair \
+.PHONY: all test ci model-test unit-test bench-rtl grain-abstract top-floorplan floorplan-check-selftest grain-place-repair top-place-repair top-pins \
 	grain-synth grain-place grain-cts grain-route grain-final grain-abstract \
 	top-synth top-place top-cts top-route top-final \
 	floorplan-check early signoff clean
@@ -66,6 +66,10 @@ top-synth:
 top-floorplan: top-synth
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
 
+# pins are placed with the first global placement
+top-pins: top-floorplan
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_RESULTS)/3_2_place_iop.odb
+
 top-place: top-synth
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" place
 
@@ -82,12 +86,12 @@ top-final: top-route
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
 
 floorplan-check:
-	MCTF_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb MCTF_GRAIN_ODB=$(GRAIN_RESULTS)/3_place.odb \
+	MCTF_TOP_ODB=$(TOP_RESULTS)/3_2_place_iop.odb MCTF_GRAIN_ODB=$(GRAIN_RESULTS)/3_place.odb \
 	  MCTF_GRAIN_FLOORPLAN_ODB=$(GRAIN_RESULTS)/2_floorplan.odb \
 	  openroad -exit -no_init scripts/floorplan_check.tcl
 
 floorplan-check-selftest:
-	bash scripts/floorplan_check_selftest.sh $(TOP_RESULTS)/2_floorplan.odb $(GRAIN_RESULTS)/3_place.odb
+	bash scripts/floorplan_check_selftest.sh $(TOP_RESULTS)/3_2_place_iop.odb $(GRAIN_RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/grain $(BUILD)/top $(BUILD)/signoff

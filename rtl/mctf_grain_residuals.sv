@@ -46,19 +46,31 @@ module mctf_grain_residuals (
   // sixteen samples a word
   always_ff @(posedge clk) begin
     if (luma_sample) begin
-      luma_word[8*sample_x[3:0] +: 8] <= sample_residual;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (sample_x[3:0] == 4'(lane)) begin
+          luma_word[8*lane +: 8] <= sample_residual;
+        end
+      end
       if (sample_x[3:0] == 4'd15) begin
         luma_address <= {write_slot, 1'b0, sample_y, sample_x[4]};
       end
     end
     if (blue_sample) begin
-      blue_word[8*sample_x[4:1] +: 8] <= sample_residual;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (sample_x[4:1] == 4'(lane)) begin
+          blue_word[8*lane +: 8] <= sample_residual;
+        end
+      end
       if (sample_x[4:1] == 4'd15) begin
         blue_address <= {write_slot, 2'b10, sample_y};
       end
     end
     if (red_sample) begin
-      red_word[8*sample_x[4:1] +: 8] <= sample_residual;
+      for (int lane = 0; lane < 16; lane++) begin
+        if (sample_x[4:1] == 4'(lane)) begin
+          red_word[8*lane +: 8] <= sample_residual;
+        end
+      end
       if (sample_x[4:1] == 4'd15) begin
         red_address <= {write_slot, 2'b11, sample_y};
       end

@@ -644,7 +644,11 @@ module mctf_solver (
 
   always_ff @(posedge datapath_clock) begin
     if (multiply_lower_event) begin
-      cov_wr_data[32*lower_count[1:0] +: 32] <= multiply_result;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lower_count[1:0] == 2'(lane)) begin
+          cov_wr_data[32*lane +: 32] <= multiply_result;
+        end
+      end
     end
   end
 
@@ -955,7 +959,11 @@ module mctf_solver (
 
         QUANTIZE_DRAIN: begin
           if (round_empty) begin
-            res_shift[2*plane +: 2] <= 2'(coefficient_shift - 4'd6);
+            for (int field = 0; field < 3; field++) begin
+              if (plane == 2'(field)) begin
+                res_shift[2*field +: 2] <= 2'(coefficient_shift - 4'd6);
+              end
+            end
             if (plane == 2'd2) begin
               bin   <= 6'd0;
               state <= SCALE_READ;

@@ -12,8 +12,15 @@ proc pass {message} {
   puts "pass: $message"
 }
 
+# each database in a session of its own, so that three can be open at once
+proc load_block {path} {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  return [[$database getChip] getBlock]
+}
+
 proc microns {value} {
-  return [ord::dbu_to_microns $value]
+  return [expr {$value / 1000.0}]
 }
 
 proc box_area {box} {
@@ -24,11 +31,16 @@ proc side_of {term die} {
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x <= [$die xMin]} { return west }
-  if {$x >= [$die xMax]} { return east }
-  if {$y <= [$die yMin]} { return south }
-  if {$y >= [$die yMax]} { return north }
-  return inside
+  set distances [list \
+    [list west [expr {$x - [$die xMin]}]] \
+    [list east [expr {[$die xMax] - $x}]] \
+    [list south [expr {$y - [$die yMin]}]] \
+    [list north [expr {[$die yMax] - $y}]]]
+  set nearest [lindex [lsort -integer -index 1 $distances] 0]
+  if {[lindex $nearest 1] > 1000} {
+    return inside
+  }
+  return [lindex $nearest 0]
 }
 
 proc check_sides {block rules} {
@@ -78,8 +90,7 @@ proc macro_area {block} {
 }
 
 # partition
-read_db $::env(MCTF_GRAIN_ODB)
-set grain [ord::get_db_block]
+set grain [load_block $::env(MCTF_GRAIN_ODB)]
 set grain_sides [check_sides $grain {* west}]
 if {[llength [lindex $grain_sides 1]]} {
   fail "partition pins off the west edge: [lrange [lindex $grain_sides 1] 0 9]"
@@ -176,13 +187,12 @@ if {$grain_layer > 6} {
 }
 
 # partition areas at floorplan, for the flat utilization
-read_db $::env(MCTF_GRAIN_FLOORPLAN_ODB)
-set grain_cells [cell_area [ord::get_db_block]]
-set grain_macros [macro_area [ord::get_db_block]]
+set grain_floorplan [load_block $::env(MCTF_GRAIN_FLOORPLAN_ODB)]
+set grain_cells [cell_area $grain_floorplan]
+set grain_macros [macro_area $grain_floorplan]
 
 # top level
-read_db $::env(MCTF_TOP_ODB)
-set top [ord::get_db_block]
+set top [load_block $::env(MCTF_TOP_ODB)]
 set top_sides [check_sides $top {blk_* west mv_* west axi_* north ref_clk north clk_core_out north dn_* east ahb_* south irq south hclk south hresetn south core_rst_n south scan_* south}]
 if {[llength [lindex $top_sides 1]]} {
   fail "top pins on the wrong side: [lrange [lindex $top_sides 1] 0 9]"
@@ -215,15 +225,18 @@ if {abs($utilization - $target) > 3.0} {
 # pll halo: no other instance, and no wire of a foreign net
 set pll [$top findInst u_pll]
 set pll_box [$pll getBBox]
-set halo [expr {round(4.0 * [$top getDbUnitsPerMicron])}]
-set halo_box [odb::Rect_create [expr {[$pll_box xMin] - $halo}] [expr {[$pll_box yMin] - $halo}] [expr {[$pll_box xMax] + $halo}] [expr {[$pll_box yMax] + $halo}]]
+set halo 4000
+set halo_left [expr {[$pll_box xMin] - $halo}]
+set halo_bottom [expr {[$pll_box yMin] - $halo}]
+set halo_right [expr {[$pll_box xMax] + $halo}]
+set halo_top [expr {[$pll_box yMax] + $halo}]
 set intruders {}
 foreach inst [$top getInsts] {
   if {$inst eq $pll} {
     continue
   }
   set box [$inst getBBox]
-  if {[$inst isPlaced] && [$box xMin] < [$halo_box xMax] && [$box xMax] > [$halo_box xMin] && [$box yMin] < [$halo_box yMax] && [$box yMax] > [$halo_box yMin]} {
+  if {[$inst isPlaced] && [$box xMin] < $halo_right && [$box xMax] > $halo_left && [$box yMin] < $halo_top && [$box yMax] > $halo_bottom} {
     lappend intruders [$inst getName]
   }
 }
@@ -239,7 +252,7 @@ foreach net [$top getNets] {
     continue
   }
   foreach box [[$net getWire] getGeometry] {
-    if {[$box xMin] < [$halo_box xMax] && [$box xMax] > [$halo_box xMin] && [$box yMin] < [$halo_box yMax] && [$box yMax] > [$halo_box yMin]} {
+    if {[$box xMin] < $halo_right && [$box xMax] > $halo_left && [$box yMin] < $halo_top && [$box yMax] > $halo_bottom} {
       lappend foreign [$net getName]
       break
     }
@@ -248,7 +261,7 @@ foreach net [$top getNets] {
 set blocked 0
 foreach blockage [$top getBlockages] {
   set box [$blockage getBBox]
-  if {[$box xMin] <= [$halo_box xMin] && [$box yMin] <= [$halo_box yMin] && [$box xMax] >= [$halo_box xMax] && [$box yMax] >= [$halo_box yMax]} {
+  if {[$box xMin] <= $halo_left && [$box yMin] <= $halo_bottom && [$box xMax] >= $halo_right && [$box yMax] >= $halo_top} {
     set blocked 1
   }
 }

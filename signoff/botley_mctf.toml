@@ -44,3 +44,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into sixteen chains after floorplanning, eight in each level"
+
+# scan ports: half a core period in functional mode, half a scan period in shift mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

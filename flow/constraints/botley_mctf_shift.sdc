@@ -52,7 +52,9 @@ set_output_delay {*}$scan -min 0 $functional_outputs
 
 # asynchronous resets
 set reset_ports [get_ports {hresetn core_rst_n}]
+# both enter through reset synchronizers and the output reset gates, so they are bounded to one scan period
 set_max_delay -ignore_clock_latency $scan_period -from $reset_ports
+# no hold check on an asynchronous input
 set_false_path -hold -from $reset_ports
 
 # the pll lock output is asynchronous and feeds a synchronizer in each domain

@@ -33,10 +33,10 @@ place_at [lindex $grain 0] [expr {$core_right - $grain_width}] $core_bottom R0
 # reference banks: four columns of four, one channel per frame with its read stage in the middle
 set bank_width 16.72
 set bank_height 42.0
-set bank_gap 1.35
+set bank_gap 0.27
 set read_channel 18.0
 set filter_gap 20.0
-set band_left 62.0
+set band_left 56.0
 set columns [list \
   [list $band_left MY] \
   [list [expr {$band_left + $bank_width + $read_channel}] R0] \
@@ -44,7 +44,7 @@ set columns [list \
   [list [expr {$band_left + 3 * $bank_width + 2 * $read_channel + $filter_gap}] R0]]
 
 foreach inst $banks {
-  if {![regexp {\[(\d+)\]} [$inst getName] -> index]} {
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
     error "no bank index in [$inst getName]"
   }
   set reference [expr {$index / 8}]
@@ -59,7 +59,7 @@ set strip_x [expr {$band_left - 24.0 - $bank_width}]
 set strip_y [expr {$core_bottom + 50.0}]
 foreach inst $strips {
   place_at $inst $strip_x $strip_y MY
-  set strip_y [expr {$strip_y + $bank_height + 4.05}]
+  set strip_y [expr {$strip_y + $bank_height + 0.27}]
 }
 
 # pll halo: placement blockage only, so its own nets still reach it

@@ -6,24 +6,26 @@ add_global_connection -net VSSA -inst_pattern {^u_pll$} -pin_pattern {^VSSA$} -g
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, m5 and m6 straps, m8 and m9 mesh
+# rails, m5 and m6 straps, m8 and m9 mesh joined to the straps through narrow m7 straps
 define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M8}
+add_pdn_connect -grid top -layers {M6 M7}
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9}
 
 # memories: m4 supply pins meet the m5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64} -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# partition: its m6 strap pins meet the m8 mesh
+# partition: its m6 strap pins meet the m7 straps
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {mctf_grain} -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid partition -layers {M6 M8}
+add_pdn_connect -grid partition -layers {M6 M7}

@@ -241,8 +241,8 @@ Second reading
        include undefined contents or partial sums.
      - After every core reset the partition clears all sums and bins before it accepts the
        first pick.
-     - The partition's unit test (memories start random), gate-level bench runs from
-       random starts, ``keep`` (two frames, cleared between them)
+     - The partition's unit test (memories start random), ``solver_reset``, ``keep`` (two
+       frames, cleared between them)
      - Fixed in the covariance sums and the histogram
    * - S6
      - moderate

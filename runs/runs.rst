@@ -38,3 +38,13 @@ macros).
      - not routed
      - not routed
      - 15,045
+   * - 003_top_floorplan
+     - see record
+     - top
+     - floorplan, pins placed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 53.7% flat utilization

@@ -26,6 +26,7 @@ export CORE_AREA = 1.08 1.08 321.624 214.92
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/top_pll_halo.tcl
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -20,16 +20,17 @@ the run that measured it; `signoff/pending` lists every open item.
 | clk_core setup at SS, top level | 841.75 ps met | not yet placed | |
 | hold at FF | met | not yet measured (no clock tree) | |
 | SLVT share | at most 25% of cells | 0% (the flow uses LVT and RVT only) | flow/common.mk |
-| flat utilization at floorplan | 53% | outlines sized for 52.9% from the synthesized area; the floorplan check measures it | runs/001 |
+| flat utilization at floorplan | 53% | 53.7% | runs/003, commit b9d8cbb |
 | static IR drop | 1.6% top, 0.4% partition | not yet measured | |
 | strip latency | at most 18 cycles | 15 cycles (bench_strip_latency_cycles) | sign-off bench run, commit 957c68a |
 | throughput | at least 999 samples per 1000 cycles | 1000 (bench_samples_per_kcycle) | sign-off bench run, commit 957c68a |
-| bench on RTL | every run passes | 12 of 12 runs pass at both levels | sign-off bench run, commit 957c68a |
-| mutants | 85% and 70% caught | not run: the grain run fails on the RTL as Yosys reads it | signoff/pending |
+| bench on RTL | every run passes | 12 of 12 runs pass at both levels | sign-off bench runs, commits 957c68a and f69f8f3 |
+| mutants | 85% of 30 and 70% of 20 in control caught | top 83.3% and control passed, partition 73.3% and control passed | sign-off mutant runs, commit f69f8f3 |
 
 The partition's placement (runs/layout.png) shows the lanes in red between the residual
-and covariance columns and the solver in olive. Open items: the mutant check, the placement
-slack of the partition, the top level's placement, and everything from the clock tree on.
+and covariance columns and the solver in olive. Open items, each in signoff/pending: the mutant
+scores, the placement slack of the partition, the top level's placement, and everything
+from the clock tree on (routing, GDS, the whole sign-off run).
 
 ## Layout of the repository
 
@@ -56,5 +57,4 @@ with NumPy.
 | command | what it does |
 |---|---|
 | `make test` | the landing checks (the same as `.ci/run`): model tests, unit benches, sign-off of function and constraints at both levels, the partition's flow through global placement, the top level's floorplan, and the floorplan check |
-| `make grain-place`, `make top-place` | the flow of one level up to placement |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make grain-place`, `make top-place` | the flow of one level up to placement (`grain-place-repair`, `top-place-repair` add timing repair) |

@@ -226,10 +226,11 @@ if {abs($utilization - $target) > 3.0} {
 set pll [$top findInst u_pll]
 set pll_box [$pll getBBox]
 set halo 4000
-set halo_left [expr {[$pll_box xMin] - $halo}]
-set halo_bottom [expr {[$pll_box yMin] - $halo}]
-set halo_right [expr {[$pll_box xMax] + $halo}]
-set halo_top [expr {[$pll_box yMax] + $halo}]
+set die [$top getDieArea]
+set halo_left [expr {max([$die xMin], [$pll_box xMin] - $halo)}]
+set halo_bottom [expr {max([$die yMin], [$pll_box yMin] - $halo)}]
+set halo_right [expr {min([$die xMax], [$pll_box xMax] + $halo)}]
+set halo_top [expr {min([$die yMax], [$pll_box yMax] + $halo)}]
 set intruders {}
 foreach inst [$top getInsts] {
   if {$inst eq $pll} {

@@ -16,13 +16,14 @@ if {[llength $pll] != 1 || [llength $grain] != 1 || [llength $strips] != 2 || [l
   error "expected 1 pll, 1 grain, 2 strip and 16 bank macros, found [llength $pll], [llength $grain], [llength $strips], [llength $banks]"
 }
 
-# pll in the north-west corner beside ref_clk, inside its 4 um halo
+# pll in the north-west corner beside ref_clk, against the core edges so that the rows end
+# before its 4 um halo on the west and north sides
 set halo 4.32
 set pll_master [[lindex $pll 0] getMaster]
 set pll_width [ord::dbu_to_microns [$pll_master getWidth]]
 set pll_height [ord::dbu_to_microns [$pll_master getHeight]]
-set pll_x [expr {$core_left + $halo}]
-set pll_y [expr {$core_top - $halo - $pll_height}]
+set pll_x $core_left
+set pll_y [expr {$core_top - $pll_height}]
 place_at [lindex $pll 0] $pll_x $pll_y R0
 
 # grain partition in the south of the east band, pins on its west edge
@@ -62,8 +63,11 @@ foreach inst $strips {
   set strip_y [expr {$strip_y + $bank_height + 0.27}]
 }
 
-# pll halo: placement blockage only, so its own nets still reach it
+# pll halo: placement blockage only, so its own nets still reach it; clipped to the die
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
 odb::dbBlockage_create [ord::get_db_block] \
-  [expr {round(($pll_x - $halo) * $dbu)}] [expr {round(($pll_y - $halo) * $dbu)}] \
-  [expr {round(($pll_x + $pll_width + $halo) * $dbu)}] [expr {round(($pll_y + $pll_height + $halo) * $dbu)}]
+  [expr {max([$die xMin], round(($pll_x - $halo) * $dbu))}] \
+  [expr {max([$die yMin], round(($pll_y - $halo) * $dbu))}] \
+  [expr {min([$die xMax], round(($pll_x + $pll_width + $halo) * $dbu))}] \
+  [expr {min([$die yMax], round(($pll_y + $pll_height + $halo) * $dbu))}]

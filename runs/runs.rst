@@ -48,3 +48,13 @@ macros).
      - not routed
      - not routed
      - 53.7% flat utilization
+   * - 004_top_placement
+     - 54258cb
+     - top
+     - global placement; detailed placement stopped (DPL-0033)
+     - -3014.4 (at partition pins, see record)
+     - -236,159
+     - -2605.4
+     - not routed
+     - not routed
+     - 46,884

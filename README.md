@@ -17,7 +17,7 @@ the run that measured it; `signoff/pending` lists every open item.
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core setup at SS, partition | 841.75 ps met | -144.5 ps after placement and repair (one lane spread by the placer) | runs/002, commit 957c68a |
-| clk_core setup at SS, top level | 841.75 ps met | not yet placed | |
+| clk_core setup at SS, top level | 841.75 ps met | global placement only; -3014.4 ps at the partition's pins against an unrepaired partition abstract | runs/004, commit 54258cb |
 | hold at FF | met | not yet measured (no clock tree) | |
 | SLVT share | at most 25% of cells | 0% (the flow uses LVT and RVT only) | flow/common.mk |
 | flat utilization at floorplan | 53% | 53.7% | runs/003, commit b9d8cbb |

@@ -55,6 +55,11 @@ finished() {
 # sources and function
 launch lock 1 signoff lock
 
+# the top's netlist reads no partition view, so it is made beside the partition's placement,
+# and first, since the top's placement waits for it; its database, which reads the
+# partition's abstract, is made with the top's placement
+launch top_synth 1 make top-netlist
+
 grain_place_cores=$(threads 6)
 launch grain_place "$grain_place_cores" make grain-place grain-views VIEWS_SOURCE=3_place NUM_CORES="$grain_place_cores"
 
@@ -67,10 +72,6 @@ launch top_function "$top_function_jobs" signoff run signoff/botley_mctf.toml -j
 
 launch model 1 python3 model/test_model.py
 launch units 2 make unit-test
-
-# the top's netlist reads no partition view, so it is made beside the partition's placement;
-# its database, which reads the partition's abstract, is made with the top's placement
-launch top_synth 1 make top-netlist
 
 # placement of the top, on the partition's placed views; by then the function runs are done
 if finished grain_place top_synth; then

@@ -38,7 +38,7 @@ TOP_STAGES = \
     $(TOP_GRAIN_VIEWS)/mctf_grain_slow.lib $(TOP_GRAIN_VIEWS)/mctf_grain_fast.lib) \
   4=$(call list,$(addprefix $(SCRIPTS)/,top_cts_pre.tcl cts_pre.tcl cts_post.tcl clock_trunk.tcl)) \
   5=$(call list,flow/route.mk $(addprefix $(SCRIPTS)/,top_route_pre.tcl global_route_report.tcl route_post.tcl)) \
-  6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl top_final_pre.tcl route_eco.tcl top_eco_edits.tcl) $(GRAIN_RESULTS)/6_final.gds)
+  6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl top_final_pre.tcl route_eco.tcl) $(GRAIN_RESULTS)/6_final.gds)
 GRAIN_STAMP = python3 $(SCRIPTS)/stage_stamp.py $(STAMP_ARGS) $(GRAIN_RESULTS) $(GRAIN_STAGES)
 TOP_STAMP = python3 $(SCRIPTS)/stage_stamp.py $(STAMP_ARGS) $(TOP_RESULTS) $(TOP_STAGES)
 

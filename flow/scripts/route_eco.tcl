@@ -122,23 +122,15 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 est::set_parasitics_src placement
 set repair_start [clock seconds]
-# the level's own edits ahead of the repair, counted and routed as the repair's changes
-if {[info exists ::route_eco_edits]} {
-  source $::route_eco_edits
-}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin
-# the hold buffers take setup slack from paths that share their pins: setup again, by sizing
-# and swaps first
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap,buffer"
 
-# new, moved and resized cells are legalized around the others
+# new and resized cells are legalized around the others
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells $name] 1] eq [$inst getLocation]
       && [same_footprint [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -152,13 +144,6 @@ check_placement -verbose
 global_route -end_incremental
 puts "route_eco: repair and placement took [expr {[clock seconds] - $repair_start}] s"
 eco_report repaired
-if {[info exists ::env(MCTF_ECO_STOP)] && $::env(MCTF_ECO_STOP) eq "repaired"} {
-  foreach pin [get_pins -quiet $::env(MCTF_ECO_DEBUG)] {
-    report_checks -path_delay min -to $pin -format full_clock_expanded -fields {slew cap input_pins} -digits 1
-    report_checks -path_delay max -to $pin -format full_clock_expanded -fields {slew cap input_pins} -digits 1
-  }
-  error "route_eco: stopped after the repair (MCTF_ECO_STOP)"
-}
 
 # what the repair changed. A net counts as changed when its pins changed or a cell on it was
 # added, moved or given another footprint; a VT swap keeps the footprint
@@ -253,10 +238,6 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
-# the constraints as written, where the level's edits tightened them for the repair
-if {[info exists ::route_eco_restore]} {
-  {*}$::route_eco_restore
-}
 eco_parasitics 6_eco_after
 eco_report after
 puts "route_eco: stage took [expr {[clock seconds] - $stage_start}] s"

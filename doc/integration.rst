@@ -11,7 +11,9 @@ floorplan, clocking and budgets are derived in the Botley-MCTF specification.
 
 The block is not signed off. Every figure below names the run that measured it. Run 026 is
 the top-level database that the latest hand-off was written from (the top of run 025 after
-the ECO stage, with the partition of run 020), and run 027 is that hand-off. Figures that
+the ECO stage, with the partition of run 020), and run 027 is that hand-off. Release 1.0
+(run 029, commit 4b7fd42) is this pair of layouts: SIGNOFF OPEN at both levels from ``make
+signoff``, and SIGNOFF FAIL at both from ``signoff run --release``. Figures that
 name runs 016 and 023 come from the earlier top-level database and hand-off and have not
 been measured again.
 
@@ -278,8 +280,8 @@ partition, because the drops of the two levels add.
      - not measured
      - needs the chip's own bumps and package
 
-Sign-off of the top's database of run 016 gives 128.78 mW, of which 40.36 mW is the
-partition's own figure (run 012). The IR and power figures rest on the typical-only SRAM
+Sign-off of the top's database of run 026 gives 122.90 mW for the block, and the
+partition's own sign-off of run 020 gives 40.19 mW (both at commit 4b7fd42, release 1.0). The IR and power figures rest on the typical-only SRAM
 views and the macro figures given for IR analysis, so they are estimates.
 
 Clocks
@@ -547,30 +549,32 @@ Status
    :header-rows: 1
    :widths: 40 60
 
-   * - Check (run 023)
+   * - Check (run 027, hand-off of the top of run 026)
      - Result
-   * - GDS, partition of run 012 with the top of run 016
+   * - GDS, the top of run 026 with the partition of run 020 merged
      - pass. The merged partition has the shapes and instances of its own GDS.
-   * - GDS, partition of run 020 with the top of run 016
-     - fail, as it must, because the top's GDS holds the partition of run 012
    * - abstract in a chip, every pin on its side and layer
-     - pass, 533 of 533
+     - pass, 533 of 533: west 69 (M4), north 305 (M5), east 34 (M4), south 125 (M5)
    * - supplies VDD, VSS, VDDA and VSSA on M9 and connected
      - pass
    * - port setup at SS, port hold at FF
-     - +41.2 ps and +25.4 ps
+     - +55.6 ps and +20.6 ps
    * - Liberty against flat timing, largest difference
-     - fail against 20 ps. 36.7 ps at SS, 27.6 ps at TT and 21.6 ps at FF, all on the
-       partition's scan ports. At most 0.9 ps on every other port.
+     - fail against 20 ps: 36.4 ps at SS, 27.5 ps at TT and 21.7 ps at FF, all on the
+       partition's scan ports (see Clocks: the partition's view is characterized from a sharp
+       edge at its clock pin, which sees about 274 ps of slew in the top)
    * - scan chains traced
-     - 16 of 16, 20,445 flops
+     - 16 of 16, 20,445 flops, 10 lockup latches
+   * - self-test of the owner's check
+     - pass at commit 4b7fd42: the check fails on the abstract without ``blk_valid`` and on
+       the SS view without its setup arc
 
-Not run: the chip's DRC and LVS with the merged GDS, the ``shift`` port budgets at the chip,
-the TT port check, and any check on the top's rebuild, whose database was not complete when
-the hand-off was written. The block-level misses (setup at SS, hold, clock insertion and
+Not run: the chip's DRC and LVS with the merged GDS, the ``shift`` port budgets at the chip
+and the TT port check. The block-level misses (setup at SS, hold, clock insertion and
 skew, slew, the top's grid and IR) are listed with their figures in the status table of the README.
 
 The SRAM views have a typical corner only and are derated by 10% in every timing view. The
-internal setup figures (partition -39.5 ps in run 020 and top -66.1 ps in run 016, both on
-paths to or from the SRAMs), the power and the IR figures therefore rest on them and are
-estimates. The port arcs do not.
+partition's internal setup figure (-39.5 ps in run 020, at a covariance memory's write data),
+every path that starts or ends at a memory, the power and the IR figures therefore rest on
+them and are estimates. The top's worst setup path (-112.3 ps in run 026) runs between two
+registers, and the port arcs touch no memory.

@@ -298,3 +298,23 @@ macros).
      - unchanged
      - not run
      - 322.704 x 216.0 abstract
+   * - 028_top_eco_edits
+     - bdf7211, reverted in 4b7fd42
+     - top
+     - ECO stage with the top's own edits (leaf splits, partition clock pin buffer, hold buffer moves) on run 025's route; worse than run 026, not signed off
+     - -553.8 (stage's own extraction)
+     - -918
+     - -32.7
+     - none
+     - none
+     - not reported
+   * - 029_release_1_0
+     - 4b7fd42, on the databases of runs 026 and 020
+     - both
+     - release 1.0: make signoff (SIGNOFF OPEN at both levels), signoff run --release (SIGNOFF FAIL at both levels)
+     - -112.3 top, -39.5 partition
+     - -443 top
+     - -9.8 top at FF
+     - none
+     - none
+     - 11,054 top, 8,362.8 partition (sign-off cell area)

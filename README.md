@@ -11,9 +11,12 @@ PDK at 1.188 GHz as one hardened block (`botley_mctf`) holding one hardened part
 
 ## Status
 
-The design is not signed off. The table gives each target with the latest measured figure,
-the commit whose files produced it and the run that measured it; `signoff/pending` lists every open
-item.
+The design is not signed off. Release 1.0 (tag `v1.0`, runs/029) is the top of run 026 with
+the partition of run 020: `make signoff` at commit 4b7fd42 gives SIGNOFF OPEN at both levels,
+and `signoff run --release` gives SIGNOFF FAIL at both levels, since slack, clocks and
+electrical are open at both and levels at the top. The table gives each target with the latest
+measured figure, the commit whose files produced it and the run that measured it;
+`signoff/pending` lists every open item.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -24,18 +27,19 @@ item.
 | flat timing across the levels | met | func setup -112.4 ps, func hold -4.3 ps and shift hold -16.7 ps at FF (blk_data inputs), shift setup met, boundary paths +50.1 and +19.6 ps | scripts/flat_timing.sh, runs/026 |
 | partition routing | clean on M2 to M6 | clean; sign-off routing, DRC and LVS pass | 84f6d78, runs/020 |
 | top routing | clean on M1 to M7 | no violations after the ECO stage's route (six passes); sign-off routing, DRC and LVS pass | flow of f8d3c9b, runs/026 |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, drc, lvs, routing, ir, rtl and record among them; slack, clocks and electrical open | whole sign-off run at f8d3c9b on the layout of runs/020 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, grid, lvs, drc, rtl and ir among them; slack, clocks, electrical (2 pins) and levels open | whole sign-off run at 23eb2f9, flow of f8d3c9b, runs/026 |
+| sign-off, partition | SIGNOFF PASS | `make signoff`: SIGNOFF OPEN, 24 checks pass, drc, lvs, routing, ir and rtl among them; slack, clocks and electrical open. `--release`: SIGNOFF FAIL, 25 pass (record among them), the same three fail | 4b7fd42 on the layout of runs/020, runs/029 |
+| sign-off, top | SIGNOFF PASS | `make signoff`: SIGNOFF OPEN, 25 checks pass, grid, lvs, drc, rtl and ir among them; slack, clocks, electrical (2 pins) and levels open. `--release`: SIGNOFF FAIL, 26 pass (record among them), the same four fail | 4b7fd42 on the layout of runs/026, runs/029 |
 | SLVT share | at most 25% of cells | top 1.9%, partition 0%, both 1.1% | scripts/targets.sh, runs/026 |
 | clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 602.4 ps, skew 206.4 ps, port skew 148.4 ps; partition skew 91.3 ps; partition boundary 92.7 ps; hclk 145.9 ps and 9.5 ps | scripts/targets.sh, runs/026 |
 | PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/026 |
 | flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on CI's placement (judged at the start); 58.9% on the final layout (reported) | doc/specification.rst (RTL freeze), runs/019, runs/026 |
 | static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.38% VDD, 1.52% VSS, 0.16% VDDA, 0.24% VSSA; partition 0.33% VDD, 0.34% VSS | sign-off ir, runs/026 and runs/020 |
+| power, sustained workload | reported | top 122.90 mW with the partition; partition alone 40.19 mW (estimates: typical-only SRAM views) | sign-off power at 4b7fd42, runs/026 and runs/020 |
 | strip latency | at most 18 cycles | 15 cycles | whole sign-off runs, runs/026 |
 | throughput | at least 999 samples per 1000 cycles | 1000 | whole sign-off runs, runs/026 |
 | coverage | 90% of lines and branches | pass at both levels | whole sign-off runs at f8d3c9b and 23eb2f9 |
 | mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | whole sign-off runs at f8d3c9b and 23eb2f9 |
-| hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | 21 files, GDS check pass, 533 of 533 pins, port slack +55.6 ps setup at SS and +20.6 ps hold at FF; Liberty against flat 36.4 ps at SS on the partition's scan ports (fails) | make handoff and handoff-check, runs/027 |
+| hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | 21 files, GDS check pass, 533 of 533 pins, port slack +55.6 ps setup at SS and +20.6 ps hold at FF; Liberty against flat 36.4 ps at SS on the partition's scan ports (fails); the self-test fails the check on a missing pin and on a missing arc, as it must | make handoff and handoff-check, runs/027; self-test at 4b7fd42 |
 | four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh, runs/026 |
 | scan shift | every chain shifts | all 8 partition chains and all 16 at the top on the final netlists | scripts/scan_shift.sh, runs/026 |
 
@@ -44,7 +48,10 @@ partition was rebuilt from it in run 020 and the top against that partition in r
 neither is signed off. The top's finish stage runs the ECO stage (flow/scripts/route_eco.tcl,
 runs/026): it repairs the routed database on its extracted wires and routes the whole top
 again. The partition's layout is that of run 020 without the ECO stage, since a change to
-its views would call for a new top.
+its views would call for a new top. Run 028 gave the ECO stage the top's own edits (clock
+leaves split at the bank columns, a buffer at the partition's clock pin, hold buffers moved
+beside their drivers); the repair timed the edited nets by their old wires, the routed top
+read -553.8 ps, and the edits were taken back.
 
 The picture (runs/layout.png, scripts/layout_picture.py) is the top's final layout of run
 026, cells coloured by unit with the memories, the partition and the PLL as dark blocks and

@@ -27,7 +27,7 @@ GRAIN_STAGES = \
   3=$(call list,$(addprefix $(SCRIPTS)/,grain_regions.tcl scan_stitch.tcl)) \
   4=$(call list,$(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl clock_trunk.tcl)) \
   5=$(call list,flow/route.mk $(SCRIPTS)/grain_route_pre.tcl $(SCRIPTS)/route_post.tcl) \
-  6=$(SCRIPTS)/final_pre.tcl
+  6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl grain_final_pre.tcl route_eco.tcl))
 TOP_STAGES = \
   1=$(call list,$(shell python3 $(SCRIPTS)/design_files.py design.json --hardened designs/mctf_grain.json flow/top/mctf_grain_blackbox.sv) \
     flow/common.mk flow/top/config.mk flow/constraints/botley_mctf_func.sdc $(SCRIPTS)/design_files.py \
@@ -93,9 +93,11 @@ grain-route: grain-cts
 
 # the flow's GDS merge has a phony prerequisite and would run on every call, and a new GDS
 # changes the top's stamp, so a level whose stamp kept its final GDS is left as it is
+# the finish stage runs the ECO stage (flow/scripts/route_eco.tcl) before it writes the final database
 grain-final: grain-route
 	$(GRAIN_STAMP)
-	test -f $(GRAIN_RESULTS)/6_final.gds || $(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+	test -f $(GRAIN_RESULTS)/6_final.gds || \
+	  $(GRAIN_ORFS) DONT_USE_CELLS="$(DONT_USE)" PRE_FINAL_REPORT_TCL=$(abspath $(SCRIPTS)/grain_final_pre.tcl) finish
 
 # partition views, one corner a session, from the routed database unless VIEWS_SOURCE names another stage
 VIEWS_SOURCE ?= 6_final

@@ -318,3 +318,13 @@ macros).
      - none
      - none
      - 11,054 top, 8,362.8 partition (sign-off cell area)
+   * - 030_partition_eco
+     - c721330
+     - partition
+     - ECO stage in the finish stage on run 020, whole detailed route; sign-off of slack, clocks and electrical only
+     - -19.3
+     - -121
+     - met
+     - none
+     - 1 marker, as before
+     - not reported

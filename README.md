@@ -20,9 +20,9 @@ measured figure, the commit whose files produced it and the run that measured it
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clk_core setup at SS, partition, routed | met | -39.5 ps (104 of 20,251 end points) | whole sign-off run, 84f6d78, runs/020 |
+| clk_core setup at SS, partition, routed | met | -39.5 ps (104 of 20,251 end points) in release 1.0; -19.3 ps (27 end points) with the partition's ECO stage, not yet in a top | whole sign-off run, 84f6d78, runs/020; sign-off of slack, clocks and electrical at c721330, runs/030 |
 | clk_core setup at SS, top, routed | met | -112.3 ps (8 of 22,893 end points), one slot-select stage of the reference read that drives a global-route hold buffer; -228.9 ps before the ECO stage | whole sign-off run at 23eb2f9, flow of f8d3c9b, runs/026 |
-| hold at FF, func | met | partition -11.4 ps at SS at one scan input; top -9.8 ps (25 end points, the blk_data inputs) | runs/020 and runs/026 |
+| hold at FF, func | met | partition -11.4 ps at SS at one scan input (met after its ECO stage, runs/030); top -9.8 ps (25 end points, the blk_data inputs) | runs/020, runs/030 and runs/026 |
 | hold in shift | met | top -22.3 ps at FF and -10.1 ps at TT at the blk_data inputs (25 and 26 end points); the register bridge's fabric-to-core D pins are not timed in shift (shift constraints, with the proof); the chains step between trees through 10 lockup latches | whole sign-off run, runs/026 |
 | flat timing across the levels | met | func setup -112.4 ps, func hold -4.3 ps and shift hold -16.7 ps at FF (blk_data inputs), shift setup met, boundary paths +50.1 and +19.6 ps | scripts/flat_timing.sh, runs/026 |
 | partition routing | clean on M2 to M6 | clean; sign-off routing, DRC and LVS pass | 84f6d78, runs/020 |
@@ -48,7 +48,9 @@ partition was rebuilt from it in run 020 and the top against that partition in r
 neither is signed off. The top's finish stage runs the ECO stage (flow/scripts/route_eco.tcl,
 runs/026): it repairs the routed database on its extracted wires and routes the whole top
 again. The partition's layout is that of run 020 without the ECO stage, since a change to
-its views would call for a new top. Run 028 gave the ECO stage the top's own edits (clock
+its views would call for a new top. Since run 030 the partition's finish runs the ECO stage
+too (setup -39.5 to -19.3 ps, hold and slew met); the top has not yet been built on that
+partition. Run 028 gave the ECO stage the top's own edits (clock
 leaves split at the bank columns, a buffer at the partition's clock pin, hold buffers moved
 beside their drivers); the repair timed the edited nets by their old wires, the routed top
 read -553.8 ps, and the edits were taken back.
@@ -85,6 +87,6 @@ with NumPy.
 | `make grain-place`, `make top-place` | the flow of one level up to placement (`grain-place-repair`, `top-place-repair` add timing repair) |
 | `make grain-cts`, `grain-route`, `grain-final` and the `top-` ones | the later stages; each stage is redone only when the content of its inputs changes |
 | `make grain-views` | the partition's LEF and Liberty, one corner a session (`VIEWS_SOURCE` names an earlier stage; `TOP_GRAIN_VIEWS` lets the top use them) |
-| `make signoff` | every level from its sources to GDS (the top's finish includes the ECO stage), `signoff run` on both levels (`SIGNOFF_ARGS` adds options such as `--record`), and the project's own checks (floorplan, scan shift, four-state, flat timing, targets) |
+| `make signoff` | every level from its sources to GDS (each level's finish includes the ECO stage), `signoff run` on both levels (`SIGNOFF_ARGS` adds options such as `--record`), and the project's own checks (floorplan, scan shift, four-state, flat timing, targets) |
 | `make handoff` | GDS of both levels, the top's abstract LEF, Liberty per corner written one corner a session, netlists, SPEF, constraints, the PLL views and a manifest with checksums, in build/handoff |
 | `make handoff-check`, `make handoff-check-selftest` | the abstract and Liberty placed and timed in a chip netlist as its owner would, each arc compared with flat timing; the self-test damages a pin and an arc and expects the check to fail |

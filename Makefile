@@ -36,7 +36,8 @@ TOP_STAGES = \
     views/mctf_pll.lef $(TOP_GRAIN_VIEWS)/mctf_grain.lef) \
   3=$(call list,$(SCRIPTS)/scan_stitch.tcl views/mctf_pll_ss.lib views/mctf_pll_ff.lib \
     $(TOP_GRAIN_VIEWS)/mctf_grain_slow.lib $(TOP_GRAIN_VIEWS)/mctf_grain_fast.lib) \
-  4=$(call list,$(addprefix $(SCRIPTS)/,top_cts_pre.tcl cts_pre.tcl cts_post.tcl clock_trunk.tcl)) \
+  4=$(call list,$(addprefix $(SCRIPTS)/,top_cts_pre.tcl cts_pre.tcl top_cts_post.tcl cts_post.tcl clock_leaves.tcl \
+    block_clock_buffer.tcl gate_balance.tcl clock_trunk.tcl)) \
   5=$(call list,flow/route.mk $(addprefix $(SCRIPTS)/,top_route_pre.tcl global_route_report.tcl route_post.tcl)) \
   6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl top_final_pre.tcl route_eco.tcl) $(GRAIN_RESULTS)/6_final.gds)
 GRAIN_STAMP = python3 $(SCRIPTS)/stage_stamp.py $(STAMP_ARGS) $(GRAIN_RESULTS) $(GRAIN_STAGES)
@@ -105,11 +106,17 @@ GRAIN_VIEWS = $(abspath $(BUILD)/grain/views)
 # the partition views that the top level is built against; an earlier stage's views
 # (written with VIEWS_SOURCE and GRAIN_VIEWS set) let the top start before the partition is routed
 TOP_GRAIN_VIEWS ?= $(GRAIN_VIEWS)
+# the edge at the partition's clock pin in ps, as the top's buffer at the pin drives it
+# (flow/scripts/block_clock_buffer.tcl): a BUFx12 into the pin's 16.7 fF and a short stub,
+# about 20 fF, from an input edge of 40 to 80 ps, is 32 to 35 ps at SS, 22 to 25 ps at TT and
+# 17 to 19 ps at FF by the cell library's tables. The flat comparison of the hand-off reads
+# the pin's slew against these figures
+GRAIN_CLOCK_TRANSITION = slow 35 typical 25 fast 19
 
 grain-views:
 	for corner in slow typical fast; do \
 	  MCTF_ODB=$(GRAIN_RESULTS)/$(VIEWS_SOURCE).odb MCTF_SDC_FILE=$(abspath flow/constraints/mctf_grain_func.sdc) \
-	  MCTF_CORNER=$$corner MCTF_VIEWS=$(GRAIN_VIEWS) \
+	  MCTF_CORNER=$$corner MCTF_VIEWS=$(GRAIN_VIEWS) MCTF_CLOCK_PORT=clk MCTF_CLOCK_TRANSITION="$(GRAIN_CLOCK_TRANSITION)" \
 	  $(if $(filter 6_final,$(VIEWS_SOURCE)),MCTF_SPEF=$(GRAIN_RESULTS)/6_final.spef) \
 	  $(if $(filter 3_place 3_%,$(VIEWS_SOURCE)),,MCTF_CLOCK_TREE=1) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/write_views.tcl || exit 1; \
@@ -219,10 +226,10 @@ handoff: grain-final grain-views top-final
 .PHONY: handoff-check handoff-check-selftest
 
 handoff-check:
-	HANDOFF=$(HANDOFF) bash scripts/handoff_check.sh
+	HANDOFF=$(HANDOFF) GRAIN_CLOCK_TRANSITION="$(GRAIN_CLOCK_TRANSITION)" bash scripts/handoff_check.sh
 
 handoff-check-selftest:
-	HANDOFF=$(HANDOFF) bash scripts/handoff_check_selftest.sh
+	HANDOFF=$(HANDOFF) GRAIN_CLOCK_TRANSITION="$(GRAIN_CLOCK_TRANSITION)" bash scripts/handoff_check_selftest.sh
 
 clean:
 	rm -rf $(BUILD)/grain $(BUILD)/top $(BUILD)/signoff

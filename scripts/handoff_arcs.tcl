@@ -151,6 +151,27 @@ dict for {clock reference} $references {
   puts $stream "reference $clock [lindex $reference 0] [format %.2f [lindex $reference 1]]"
 }
 
+# the edge at the partition's clock pin, which its timing view was characterized at a fixed
+# value of: the worst slew at the loads of the pin's net inside the partition
+if {$grain_netlist ne "" && $mode eq "func"} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_grain/clk]] {
+    if {![$pin is_leaf] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    foreach rise_fall {rise fall} {
+      set slew [sta::time_sta_ui [[lindex [$pin vertices] 0] slew $rise_fall max]]
+      if {$worst eq "" || $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$worst eq ""} {
+    stop "no load on the partition's clock pin u_grain/clk"
+  }
+  puts $stream "block_clock u_grain/clk [format %.2f $worst]"
+}
+
 # input capacitance
 foreach port [get_ports -quiet *] {
   if {[get_property $port direction] eq "input"} {

@@ -22,8 +22,8 @@ damaged_copy() {
 }
 
 expect_failure() {
-  local name=$1 reason=$2
-  if HANDOFF=$work/$name HANDOFF_FLAT_ARCS=$flat HANDOFF_CHECK_WORK=$work/$name.check \
+  local name=$1 reason=$2 arcs=${3:-$flat}
+  if HANDOFF=$work/$name HANDOFF_FLAT_ARCS=$arcs HANDOFF_CHECK_WORK=$work/$name.check \
       bash "$root/scripts/handoff_check.sh" > "$work/$name.log" 2>&1; then
     echo "handoff selftest: the check passed the $name copy"
     status=1
@@ -65,5 +65,13 @@ else:
 open(target, "w").write("\n".join(lines))
 PYTHON
 expect_failure missing_arc "flat arcs missing from the view, first \[('$pin'"
+
+# flat timing with the partition's clock pin slower at SS than the edge its view was written at
+damaged_copy slow_clock_pin
+mkdir -p "$work/slow_clock_pin.flat"
+cp "$flat"/*.arcs "$work/slow_clock_pin.flat/"
+sed -i '/^block_clock /d' "$work/slow_clock_pin.flat/flat_func_slow.arcs"
+echo "block_clock u_grain/clk 999.00" >> "$work/slow_clock_pin.flat/flat_func_slow.arcs"
+expect_failure slow_clock_pin "partition clock edge slow: FAIL, 999.00 ps" "$work/slow_clock_pin.flat"
 
 exit $status

@@ -16,7 +16,7 @@ CLOCK_INPUTS = {"ref_clk", "hclk", "scan_clk"}
 
 
 def read_arcs(path):
-    arcs = {"capacitance": {}, "setup": [], "hold": [], "delay": [], "clock": [], "loads": None}
+    arcs = {"capacitance": {}, "setup": [], "hold": [], "delay": [], "clock": [], "loads": None, "block_clock": {}}
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -35,6 +35,8 @@ def read_arcs(path):
             elif kind == "clock":
                 source, target, side, transition, delay, slew = words[1:7]
                 arcs["clock"].append((source, target, side, transition, float(delay), float(slew)))
+            elif kind == "block_clock":
+                arcs["block_clock"][words[1]] = float(words[2])
             elif kind == "loads":
                 arcs["loads"] = [float(value) for value in words[1].split(",")]
             elif kind not in ("mean", "reference"):

@@ -52,6 +52,21 @@ source $::env(MCTF_SDC_FILE)
 # the model carries the tree's latency, so no source latency is added on top
 set_clock_latency -source 0 [all_clocks]
 
+# a clock port's edge as the parent level delivers it, in ps for each corner
+# ("slow 30 typical 22 fast 18"): the view's arcs are characterized from that edge and
+# cannot follow another (its clock tree's first stage slows with the edge)
+if {[info exists ::env(MCTF_CLOCK_TRANSITION)]} {
+  if {![dict exists $::env(MCTF_CLOCK_TRANSITION) $corner] || ![info exists ::env(MCTF_CLOCK_PORT)]} {
+    error "write_views: MCTF_CLOCK_TRANSITION needs MCTF_CLOCK_PORT and a value for $corner"
+  }
+  set clock_port [get_ports -quiet $::env(MCTF_CLOCK_PORT)]
+  if {$clock_port eq ""} {
+    error "write_views: no clock port $::env(MCTF_CLOCK_PORT)"
+  }
+  set_input_transition [dict get $::env(MCTF_CLOCK_TRANSITION) $corner] $clock_port
+  puts "write_views: $::env(MCTF_CLOCK_PORT) characterized at [dict get $::env(MCTF_CLOCK_TRANSITION) $corner] ps"
+}
+
 file mkdir $::env(MCTF_VIEWS)
 set design [[ord::get_db_block] getName]
 write_timing_model $::env(MCTF_VIEWS)/${design}_$corner.lib

@@ -40,7 +40,8 @@ export SETUP_SLACK_MARGIN = 25
 # clock tree: the memories' clock gates are sized up before the tree is built
 # (flow/scripts/top_cts_pre.tcl); sink clusters of at most 25 um, since leaf nets of up to
 # 55 um behind the reference read's clock gates left 123 register clock pins over 60 ps of
-# slew at TT in run 016
+# slew at TT in run 016. The cluster size alone did not keep leaves out of the next channel
+# (176 pins in run 025): flow/scripts/clock_leaves.tcl splits them after the tree
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_pre.tcl
 export CTS_CLUSTER_DIAMETER = 25
 # the tree builder balances each clock gate's subtree with chains of delay buffers. In run 016
@@ -48,8 +49,18 @@ export CTS_CLUSTER_DIAMETER = 25
 # one, and were the latest of the tree (run record 021): the chains overshoot. The share of
 # the balancing delay that is inserted
 CTS_DELAY_BUFFER_DERATE ?= 1.0
+# the clock gates get a tree of their own (CTS-0011). Clustered by the default of 367 um, it
+# came out one level deep in run 025: one buffer fed nine loads over 326 um of wire, and
+# routed, its leaf buffers were clocked up to 51 ps later than the tree's estimate. Clusters
+# of about two channels keep each of its nets short enough for the estimate to hold
+CTS_GATE_CLUSTER_DIAMETER ?= 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_max_diameter $(CTS_GATE_CLUSTER_DIAMETER) -macro_clustering_size 4 \
   -buf_list {$(CTS_BUF_LIST)} -delay_buffer_derate $(CTS_DELAY_BUFFER_DERATE)
+# after the tree: leaves split at the bank columns, the partition's clock pin buffered and the
+# clock gates balanced to the registers' mean latency, ahead of the steps of both levels
+# (flow/scripts/top_cts_post.tcl)
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_post.tcl
 
 # global route is timed again after its hold repair
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route_report.tcl

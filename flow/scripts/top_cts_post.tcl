@@ -5,8 +5,8 @@
 # (block_clock_buffer.tcl) and the clock gates are balanced to the registers' mean latency
 # (gate_balance.tcl), so that the repair sees the tree as it stays. The repair call of
 # cts_post.tcl is wrapped once for that, and restored before it runs
-set top_cts_scripts [file dirname [info script]]
-uplevel #0 [list source [file join $top_cts_scripts clock_leaves.tcl]]
+set ::top_cts_scripts [file dirname [info script]]
+uplevel #0 [list source [file join $::top_cts_scripts clock_leaves.tcl]]
 
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
@@ -20,4 +20,4 @@ proc repair_timing_helper {args} {
   report_worst_slack -min
   repair_timing_helper {*}$args
 }
-uplevel #0 [list source [file join $top_cts_scripts cts_post.tcl]]
+uplevel #0 [list source [file join $::top_cts_scripts cts_post.tcl]]

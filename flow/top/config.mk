@@ -49,13 +49,13 @@ export CTS_CLUSTER_DIAMETER = 25
 # one, and were the latest of the tree (run record 021): the chains overshoot. The share of
 # the balancing delay that is inserted
 CTS_DELAY_BUFFER_DERATE ?= 1.0
-# the clock gates get a tree of their own (CTS-0011). Clustered by the default of 367 um, it
-# came out one level deep in run 025: one buffer fed nine loads over 326 um of wire, and
-# routed, its leaf buffers were clocked up to 51 ps later than the tree's estimate. Clusters
-# of about two channels keep each of its nets short enough for the estimate to hold
-CTS_GATE_CLUSTER_DIAMETER ?= 60
+# The clock gates get a tree of their own (CTS-0011), clustered by the default of 367 um. In
+# run 025 it came out one level deep, and one buffer fed nine loads over 326 um of wire.
+# Clustered within 60 um in groups of 4 (run 031, first start), it grew deeper, the balancer
+# put 55 delay buffers on it instead of 21, and the memories' clock pins came out 898 ps
+# late at SS against 461 ps at the registers (hold -399 ps at their write data), so the
+# default stays
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_max_diameter $(CTS_GATE_CLUSTER_DIAMETER) -macro_clustering_size 4 \
   -buf_list {$(CTS_BUF_LIST)} -delay_buffer_derate $(CTS_DELAY_BUFFER_DERATE)
 # after the tree: leaves split at the bank columns, the partition's clock pin buffered and the
 # clock gates balanced to the registers' mean latency, ahead of the steps of both levels

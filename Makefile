@@ -113,14 +113,20 @@ TOP_GRAIN_VIEWS ?= $(GRAIN_VIEWS)
 # the pin's slew against these figures
 GRAIN_CLOCK_TRANSITION = slow 35 typical 25 fast 19
 
+# the three corners' sessions run side by side, each logged to the views' folder
 grain-views:
+	mkdir -p $(GRAIN_VIEWS)
 	for corner in slow typical fast; do \
 	  MCTF_ODB=$(GRAIN_RESULTS)/$(VIEWS_SOURCE).odb MCTF_SDC_FILE=$(abspath flow/constraints/mctf_grain_func.sdc) \
 	  MCTF_CORNER=$$corner MCTF_VIEWS=$(GRAIN_VIEWS) MCTF_CLOCK_PORT=clk MCTF_CLOCK_TRANSITION="$(GRAIN_CLOCK_TRANSITION)" \
 	  $(if $(filter 6_final,$(VIEWS_SOURCE)),MCTF_SPEF=$(GRAIN_RESULTS)/6_final.spef) \
 	  $(if $(filter 3_place 3_%,$(VIEWS_SOURCE)),,MCTF_CLOCK_TREE=1) \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/write_views.tcl || exit 1; \
-	done
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/write_views.tcl > $(GRAIN_VIEWS)/$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow typical fast; do grep '^write_views:' $(GRAIN_VIEWS)/$$corner.log; done; \
+	[ $$status = 0 ] || { for corner in slow typical fast; do tail -n 5 $(GRAIN_VIEWS)/$$corner.log; done; exit 1; }
 	# the top's stage stamps follow the views' content; old dates keep make from redoing its synthesis
 	touch -d @1 $(GRAIN_VIEWS)/*
 

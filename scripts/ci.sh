@@ -73,9 +73,11 @@ launch top_function "$top_function_jobs" signoff run signoff/botley_mctf.toml -j
 launch model 1 python3 model/test_model.py
 launch units 2 make unit-test
 
-# placement of the top, on the partition's placed views; by then the function runs are done
+# placement of the top, on the partition's placed views. Its global placement keeps about two
+# threads busy (1,168 s of CPU in 578 s at ten threads in CI at commit 4488362), so it takes eight and starts beside
+# the top's function run instead of after it
 if finished grain_place top_synth; then
-  top_place_cores=$(threads 12)
+  top_place_cores=$(threads 8)
   launch top_place "$top_place_cores" make top-place NUM_CORES="$top_place_cores"
 else
   not_run top_place "$blocked"

@@ -328,3 +328,13 @@ macros).
      - none
      - 1 marker, as before
      - not reported
+   * - 031_top_clock_tree
+     - 8e96ecf
+     - top
+     - floorplan to GDS on the partition of run 030 with the tree steps after CTS and the ECO stage; whole sign-off run
+     - -21.3
+     - -461
+     - -2.5 in shift at FF
+     - none
+     - none
+     - see record

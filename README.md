@@ -14,49 +14,52 @@ PDK at 1.188 GHz as one hardened block (`botley_mctf`) holding one hardened part
 The design is not signed off. Release 1.0 (tag `v1.0`, runs/029) is the top of run 026 with
 the partition of run 020: `make signoff` at commit 4b7fd42 gives SIGNOFF OPEN at both levels,
 and `signoff run --release` gives SIGNOFF FAIL at both levels, since slack, clocks and
-electrical are open at both and levels at the top. The table gives each target with the latest
+electrical are open at both and levels at the top. The build after it (runs/031) is the top of
+run 031 on the partition of run 030; its whole sign-off runs give SIGNOFF FAIL at both levels
+(the partition's routing fails on one violation, the top's electrical only on a stale pending
+row, which this commit removes), with slack and clocks open at both. The table gives each target with the latest
 measured figure, the commit whose files produced it and the run that measured it;
 `signoff/pending` lists every open item.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clk_core setup at SS, partition, routed | met | -39.5 ps (104 of 20,251 end points) in release 1.0; -19.3 ps (27 end points) with the partition's ECO stage, not yet in a top | whole sign-off run, 84f6d78, runs/020; sign-off of slack, clocks and electrical at c721330, runs/030 |
-| clk_core setup at SS, top, routed | met | -112.3 ps (8 of 22,893 end points), one slot-select stage of the reference read that drives a global-route hold buffer; -228.9 ps before the ECO stage | whole sign-off run at 23eb2f9, flow of f8d3c9b, runs/026 |
-| hold at FF, func | met | partition -11.4 ps at SS at one scan input (met after its ECO stage, runs/030); top -9.8 ps (25 end points, the blk_data inputs) | runs/020, runs/030 and runs/026 |
-| hold in shift | met | top -22.3 ps at FF and -10.1 ps at TT at the blk_data inputs (25 and 26 end points); the register bridge's fabric-to-core D pins are not timed in shift (shift constraints, with the proof); the chains step between trees through 10 lockup latches | whole sign-off run, runs/026 |
-| flat timing across the levels | met | func setup -112.4 ps, func hold -4.3 ps and shift hold -16.7 ps at FF (blk_data inputs), shift setup met, boundary paths +50.1 and +19.6 ps | scripts/flat_timing.sh, runs/026 |
-| partition routing | clean on M2 to M6 | clean; sign-off routing, DRC and LVS pass | 84f6d78, runs/020 |
-| top routing | clean on M1 to M7 | no violations after the ECO stage's route (six passes); sign-off routing, DRC and LVS pass | flow of f8d3c9b, runs/026 |
-| sign-off, partition | SIGNOFF PASS | `make signoff`: SIGNOFF OPEN, 24 checks pass, drc, lvs, routing, ir and rtl among them; slack, clocks and electrical open. `--release`: SIGNOFF FAIL, 25 pass (record among them), the same three fail | 4b7fd42 on the layout of runs/020, runs/029 |
-| sign-off, top | SIGNOFF PASS | `make signoff`: SIGNOFF OPEN, 25 checks pass, grid, lvs, drc, rtl and ir among them; slack, clocks, electrical (2 pins) and levels open. `--release`: SIGNOFF FAIL, 26 pass (record among them), the same four fail | 4b7fd42 on the layout of runs/026, runs/029 |
-| SLVT share | at most 25% of cells | top 1.9%, partition 0%, both 1.1% | scripts/targets.sh, runs/026 |
-| clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 602.4 ps, skew 206.4 ps, port skew 148.4 ps; partition skew 91.3 ps; partition boundary 92.7 ps; hclk 145.9 ps and 9.5 ps | scripts/targets.sh, runs/026 |
-| PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/026 |
-| flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on CI's placement (judged at the start); 58.9% on the final layout (reported) | doc/specification.rst (RTL freeze), runs/019, runs/026 |
-| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.38% VDD, 1.52% VSS, 0.16% VDDA, 0.24% VSSA; partition 0.33% VDD, 0.34% VSS | sign-off ir, runs/026 and runs/020 |
-| power, sustained workload | reported | top 122.90 mW with the partition; partition alone 40.19 mW (estimates: typical-only SRAM views) | sign-off power at 4b7fd42, runs/026 and runs/020 |
+| clk_core setup at SS, partition, routed | met | -39.5 ps (104 of 20,251 end points) in release 1.0; -19.3 ps (27 end points) with the partition's ECO stage | whole sign-off run, 84f6d78, runs/020; whole sign-off run at 5d21d91, runs/030 and runs/031 |
+| clk_core setup at SS, top, routed | met | -21.3 ps (53 of 22,893 end points), all from input ports (axi_rdata into the writer's slots, blk_data, four ref_chroma_base registers); -112.3 ps in release 1.0 | whole sign-off run at 8e96ecf, runs/031 |
+| hold at FF, func | met | met at both levels (top +8.9 ps, partition +9.0 ps at FF) | whole sign-off runs, runs/031 and runs/030 |
+| hold in shift | met | top -2.5 ps at FF at two blk_data inputs (beat_data[21], beat_valid), met at SS and TT; the register bridge's fabric-to-core D pins are not timed in shift (shift constraints, with the proof); the chains step between trees through 10 lockup latches | whole sign-off run at 8e96ecf, runs/031 |
+| flat timing across the levels | met | func setup -33.7 ps at SS (111 end points, the top's input paths, counted from the mean clock over both levels); func hold +9.1 ps, shift hold +6.9 ps at FF and shift setup met; boundary paths +46.0 and +32.5 ps | scripts/flat_timing.sh, runs/031 |
+| partition routing | clean on M2 to M6 | one M3 spacing violation to VDD, kept by the ECO stage's route (routing fails); DRC and LVS pass | whole sign-off run at 5d21d91, runs/030 and runs/031 |
+| top routing | clean on M1 to M7 | no violations after the ECO stage's route (six passes); sign-off routing, DRC and LVS pass | whole sign-off run at 8e96ecf, runs/031 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; routing fails (one violation), slack and clocks open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | 5d21d91 on the layout of runs/030 (runs/031); 4b7fd42, runs/029 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass, grid, lvs, drc, routing, rtl and ir among them; electrical fails only on its stale pending row (no pin over the limits); slack, clocks and levels open. Release 1.0: `make signoff` SIGNOFF OPEN, 25 pass | 8e96ecf on the layout of runs/031; 4b7fd42, runs/029 |
+| SLVT share | at most 25% of cells | top 2.0%, partition 0%, both 1.2% | scripts/targets.sh, runs/031 |
+| clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 549.7 ps, skew 145.2 ps, port skew 132.0 ps (602.4, 206.4 and 148.4 ps in release 1.0); clock slew over 60 ps at TT at 1 pin (77.6 ps; 178 pins before); partition skew 89.7 ps; between the levels 99.2 ps; hclk 148.1 ps and 11.9 ps | scripts/targets.sh and the whole sign-off run, runs/031 |
+| PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/031 |
+| flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on CI's placement (judged at the start); 58.9% on the final layout (reported) | doc/specification.rst (RTL freeze), runs/019, runs/031 |
+| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.57% VDD, 1.42% VSS, 0.16% VDDA, 0.24% VSSA; partition 0.33% VDD, 0.34% VSS | sign-off ir, runs/031 and runs/030 |
+| power, sustained workload | reported | top 123.15 mW with the partition; partition alone 40.24 mW (estimates: typical-only SRAM views) | whole sign-off runs at 8e96ecf and 5d21d91, runs/031 and runs/030 |
 | strip latency | at most 18 cycles | 15 cycles | whole sign-off runs, runs/026 |
 | throughput | at least 999 samples per 1000 cycles | 1000 | whole sign-off runs, runs/026 |
 | coverage | 90% of lines and branches | pass at both levels | whole sign-off runs at f8d3c9b and 23eb2f9 |
 | mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | whole sign-off runs at f8d3c9b and 23eb2f9 |
 | hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | 21 files, GDS check pass, 533 of 533 pins, port slack +55.6 ps setup at SS and +20.6 ps hold at FF; Liberty against flat 36.4 ps at SS on the partition's scan ports (fails); the self-test fails the check on a missing pin and on a missing arc, as it must | make handoff and handoff-check, runs/027; self-test at 4b7fd42 |
-| four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh, runs/026 |
-| scan shift | every chain shifts | all 8 partition chains and all 16 at the top on the final netlists | scripts/scan_shift.sh, runs/026 |
+| four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh, runs/031 |
+| scan shift | every chain shifts | all 8 partition chains and all 16 at the top on the final netlists (9 + 20 checks) | scripts/scan_shift.sh, runs/031 |
 
-The RTL is frozen at commit 7013bfc (doc/specification.rst, section RTL freeze). The
-partition was rebuilt from it in run 020 and the top against that partition in run 025;
-neither is signed off. The top's finish stage runs the ECO stage (flow/scripts/route_eco.tcl,
-runs/026): it repairs the routed database on its extracted wires and routes the whole top
-again. The partition's layout is that of run 020 without the ECO stage, since a change to
-its views would call for a new top. Since run 030 the partition's finish runs the ECO stage
-too (setup -39.5 to -19.3 ps, hold and slew met); the top has not yet been built on that
-partition. Run 028 gave the ECO stage the top's own edits (clock
-leaves split at the bank columns, a buffer at the partition's clock pin, hold buffers moved
-beside their drivers); the repair timed the edited nets by their old wires, the routed top
-read -553.8 ps, and the edits were taken back.
+The RTL is frozen at commit 7013bfc (doc/specification.rst, section RTL freeze); neither
+level is signed off. Both levels' finish stages run the ECO stage (flow/scripts/route_eco.tcl,
+runs/026 and runs/030): it repairs the routed database on its extracted wires and routes the
+whole level again. The partition's layout is run 030 (run 020 with the ECO stage). The top of
+run 031 is built on it, with the top's own steps after the clock tree
+(flow/scripts/top_cts_post.tcl): register leaves split at the bank columns, the partition's
+clock pin driven by a buffer at the pin, and the clock gates balanced to the registers' mean
+latency, all on placement estimates, before the tree stage's repair. The partition's views are
+written with the edge that buffer delivers (35, 25 and 19 ps at SS, TT and FF). Run 028 had
+tried such edits on the routed top, where the repair timed the edited nets by their old wires
+(-553.8 ps), and they were taken back.
 
 The picture (runs/layout.png, scripts/layout_picture.py) is the top's final layout of run
-026, cells coloured by unit with the memories, the partition and the PLL as dark blocks and
+031, cells coloured by unit with the memories, the partition and the PLL as dark blocks and
 the routing on M4 and above drawn faintly beneath.
 
 ## Layout of the repository
@@ -86,7 +89,7 @@ with NumPy.
 | `make test` | the landing checks (the same as `.ci/run`), run side by side on `CI_CORES` threads (15 by default): model tests, unit benches, sign-off of function, coverage and mutants at both levels, the partition's flow through global placement, the top level's placement, the early sign-off of both levels and the floorplan check |
 | `make grain-place`, `make top-place` | the flow of one level up to placement (`grain-place-repair`, `top-place-repair` add timing repair) |
 | `make grain-cts`, `grain-route`, `grain-final` and the `top-` ones | the later stages; each stage is redone only when the content of its inputs changes |
-| `make grain-views` | the partition's LEF and Liberty, one corner a session (`VIEWS_SOURCE` names an earlier stage; `TOP_GRAIN_VIEWS` lets the top use them) |
+| `make grain-views` | the partition's LEF and Liberty, one corner a session, the three sessions side by side (`VIEWS_SOURCE` names an earlier stage; `TOP_GRAIN_VIEWS` lets the top use them) |
 | `make signoff` | every level from its sources to GDS (each level's finish includes the ECO stage), `signoff run` on both levels (`SIGNOFF_ARGS` adds options such as `--record`), and the project's own checks (floorplan, scan shift, four-state, flat timing, targets) |
 | `make handoff` | GDS of both levels, the top's abstract LEF, Liberty per corner written one corner a session, netlists, SPEF, constraints, the PLL views and a manifest with checksums, in build/handoff |
 | `make handoff-check`, `make handoff-check-selftest` | the abstract and Liberty placed and timed in a chip netlist as its owner would, each arc compared with flat timing; the self-test damages a pin and an arc and expects the check to fail |

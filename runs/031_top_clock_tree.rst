@@ -243,6 +243,16 @@ Causes left
   setup; the end points were not compared.
 - The partition's pin now sits 99.2 ps between the levels' registers (92.7 ps before).
 
-Not run: the hand-off and its check on this layout were started after the sign-off run
-(see the README's hand-off row for what finished), gatesim and mutants ran inside the
-whole sign-off run only, and no second run checked that the stage repeats.
+Hand-off: ``scripts/handoff.sh`` on this layout wrote 21 files and passed (GDS check among
+them), and the owner's load in ``scripts/handoff_check.sh`` passed at both corners (533 of
+533 pins on their sides, port setup +54.7 ps at SS, port hold +23.9 ps at FF). The flat
+comparison had not finished when this record was written: four of the six flat sessions
+had ended. Their lines for the partition's clock pin read 72.8, 68.4 and 67.1 ps at SS, TT
+and FF, over the 35, 25 and 19 ps the views were written with, so the check will fail its
+new clock-edge test. That test measures the slew at the loads inside the partition, after
+the partition's own wire from its pin to its first buffers, while the view's budget is set
+at the pin itself: the test compares two different points, which is a weakness of the
+check, not a measured edge at the pin. The edge at the pin was not read out.
+
+Not run: the flat comparison of the hand-off (above), and no second run checked that the
+stages repeat.

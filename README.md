@@ -42,7 +42,7 @@ measured figure, the commit whose files produced it and the run that measured it
 | throughput | at least 999 samples per 1000 cycles | 1000 | whole sign-off runs, runs/026 |
 | coverage | 90% of lines and branches | pass at both levels | whole sign-off runs at f8d3c9b and 23eb2f9 |
 | mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | whole sign-off runs at f8d3c9b and 23eb2f9 |
-| hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | 21 files, GDS check pass, 533 of 533 pins, port slack +55.6 ps setup at SS and +20.6 ps hold at FF; Liberty against flat 36.4 ps at SS on the partition's scan ports (fails); the self-test fails the check on a missing pin and on a missing arc, as it must | make handoff and handoff-check, runs/027; self-test at 4b7fd42 |
+| hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | run 027 (release 1.0): 21 files, GDS check pass, 533 of 533 pins, port slack +55.6 ps setup at SS and +20.6 ps hold at FF; Liberty against flat 36.4 ps at SS on the partition's scan ports (fails). Run 031: 21 files, pass, the owner's load passes (+54.7 ps setup at SS, +23.9 ps hold at FF), the flat comparison had not finished; its clock-edge test reads 67 to 73 ps inside the partition against the views' 19 to 35 ps at the pin (a weakness of the test, signoff/pending). The self-test fails the check on a missing pin and on a missing arc, as it must | make handoff and handoff-check, runs/027 and runs/031; self-test at 4b7fd42 |
 | four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh, runs/031 |
 | scan shift | every chain shifts | all 8 partition chains and all 16 at the top on the final netlists (9 + 20 checks) | scripts/scan_shift.sh, runs/031 |
 

@@ -12,14 +12,6 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# constraints as after the clock tree (cts_post.tcl)
-set ::clock_tree_built 1
-source $::env(MCTF_SDC_FILE)
-if {[llength [get_ports -quiet scan_en]]} {
-  set_false_path -setup -from [get_ports scan_en]
-}
-set_propagated_clock [all_clocks]
-
 # extracted parasitics, as sign-off reads them. the extraction runs in a session of its own
 # on a copy of the database: it rewrites the wires it orders, and the detailed router then
 # read the kept wires of about 1,400 nets as broken (DRT-0206)
@@ -52,6 +44,71 @@ proc eco_report {label} {
 }
 
 eco_parasitics 6_eco_before
+
+# constraints as after the clock tree (cts_post.tcl)
+set ::clock_tree_built 1
+source $::env(MCTF_SDC_FILE)
+if {[llength [get_ports -quiet scan_en]]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
+
+# The finish stage loads the constraints that the earlier stages wrote, in which every port
+# delay names the reference register chosen when the tree was built; OpenSTA keeps a delay's
+# reference pin when the delay is set again, so the constraints read above change the values
+# only. By the routed wires that register's clock came 17 ps before the mean at the slow corner
+# on the top (run 031), and this stage read the input paths 17.5 ps better than sign-off did
+# (-3.8 ps against -21.3 ps). Each delay is therefore shifted by the difference between the
+# mean arrival and its reference register's arrival, at the slow corner for the late delays
+# and at the fast corner for the early ones, as sign-off chooses its reference at each corner
+proc eco_port_budgets {sdc_file} {
+  set slow [lindex $::env(CORNERS) 0]
+  set fast [lindex $::env(CORNERS) end]
+  set stream [open $sdc_file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set shifts [dict create]
+  set count 0
+  set referenced 0
+  # the clock arrivals are read from the timing graph, which a timing update fills
+  sta::worst_slack_cmd max
+  foreach line $lines {
+    if {[string match "set_*_delay *-reference_pin*" $line]} {
+      incr referenced
+    }
+    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\]( -min| -max)? -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+          $line -> kind value clock sides pin port]} {
+      continue
+    }
+    # a delay set for both sides is the late one at the slow corner and the early one at the fast
+    set sides [expr {$sides eq "" ? {max min} : [string trim $sides " -"]}]
+    foreach side $sides {
+      set corner [expr {$side eq "max" ? $slow : $fast}]
+      set key [list $clock $corner $pin]
+      if {![dict exists $shifts $key]} {
+        set vertex [lindex [[get_pins $pin] vertices] 0]
+        set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+        if {![dict exists $arrivals $clock $corner]} {
+          error "route_eco: no $clock arrival at $corner on the reference register $pin"
+        }
+        set arrival [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+        dict set shifts $key [expr {[mean_clock_arrival $clock $corner] - $arrival}]
+      }
+      set shift [dict get $shifts $key]
+      set delay [expr {$kind eq "input" ? $value + $shift : $value - $shift}]
+      set_${kind}_delay $delay -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
+    }
+    incr count
+  }
+  if {$count != $referenced} {
+    error "route_eco: $count of $referenced port delays with a reference pin read from $sdc_file"
+  }
+  dict for {key shift} $shifts {
+    puts [format "route_eco: port delays of %s at %s shifted by %.1f ps, the mean arrival less that of %s" \
+      [lindex $key 0] [lindex $key 1] $shift [lindex $key 2]]
+  }
+}
+eco_port_budgets $::env(RESULTS_DIR)/6_1_fill.sdc
 eco_report before
 
 # state before repair
@@ -121,6 +178,73 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 est::set_parasitics_src placement
+
+# register clock pins on a tree net that also drives tree buffers. The tree builder leaves a
+# few registers on a branch net, which can run far past them: u_window_gen/delay_line[71][4]
+# in the partition hung 29 ps of wire from its level-3 buffer and saw 96.8 ps of clock slew at
+# TT (run 030). Such a pin is moved to the nearest buffer that the same net drives, whose
+# output carries the same clock one buffer later. The limit is sign-off's 60 ps at TT, taken
+# here at the slow corner, where slews are larger
+set clock_sink_slew_limit 60.0
+set sink_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUFx* [$master getName]]} {
+      # a buffer that drives a net: the tree's dummy loads drive none
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend buffers [$iterm getInst]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $buffers] || ![llength $sinks]} {
+    continue
+  }
+  foreach sink $sinks {
+    set name "[[$sink getInst] getName]/CLK"
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set slew 0.0
+    foreach rise_fall {rise fall} {
+      set slew [expr {max($slew, [sta::time_sta_ui [$vertex slew $rise_fall max]])}]
+    }
+    if {$slew <= $clock_sink_slew_limit} {
+      continue
+    }
+    lassign [[$sink getInst] getLocation] x y
+    set nearest ""
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $buffer
+        set best $distance
+      }
+    }
+    set target [[$nearest findITerm Y] getNet]
+    lappend sink_moves [list $sink $target [format "route_eco: %s at %.1f ps of clock slew moved from %s to %s,\
+      %.1f um away" $name $slew [$net getName] [$target getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]]
+  }
+}
+# moved after the search, since an edit clears the timing graph that the search reads
+foreach move $sink_moves {
+  lassign $move sink target message
+  puts $message
+  $sink disconnect
+  $sink connect $target
+}
+puts "route_eco: [llength $sink_moves] register clock pins moved to a tree buffer"
+
 set repair_start [clock seconds]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap,buffer"
@@ -230,6 +354,51 @@ detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 puts "route_eco: detailed route took [expr {[clock seconds] - $route_start}] s,\
   $violations violations left, $violations_before before"
+
+# nets named by the route's last violations are ripped up and routed again on their guides,
+# as the route stage's hook does; run 030 kept one M3 spacing violation between VDD and a
+# signal net, which the acceptance below let stand because the route stage had left one
+proc violation_nets {report} {
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        # the report gives the database's name, escapes and all
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+          set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          puts "route_eco: no net $name in the database"
+        } elseif {![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+if {$violations > 0} {
+  set nets [violation_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  puts "route_eco: $violations violations on [dict size $nets] signal nets: [dict keys $nets]"
+  if {[dict size $nets] > 0} {
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set route_start [clock seconds]
+    lset route_args 1 $::env(REPORTS_DIR)/6_eco_drc_repair.rpt
+    detailed_route {*}$route_args
+    set violations [drt::detailed_route_num_drvs]
+    puts "route_eco: repair route took [expr {[clock seconds] - $route_start}] s, $violations violations left"
+  }
+}
 if {$violations > $violations_before} {
   error "route_eco: the route left $violations violations, $violations_before before"
 }

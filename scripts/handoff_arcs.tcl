@@ -152,24 +152,37 @@ dict for {clock reference} $references {
 }
 
 # the edge at the partition's clock pin, which its timing view was characterized at a fixed
-# value of: the worst slew at the loads of the pin's net inside the partition
+# value of: the worst slew at the top's driver of the pin's net, found through the wire arc into
+# a load inside the partition. Those loads see the edge after the partition's own wire, which
+# its view already carries, so they are not the figure; the driver's output leaves out the
+# top's short stub from the driver to the pin
 if {$grain_netlist ne "" && $mode eq "func"} {
-  set worst ""
+  set drivers {}
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_grain/clk]] {
     if {![$pin is_leaf] || [get_property $pin direction] ne "input"} {
       continue
     }
-    foreach rise_fall {rise fall} {
-      set slew [sta::time_sta_ui [[lindex [$pin vertices] 0] slew $rise_fall max]]
-      if {$worst eq "" || $slew > $worst} {
-        set worst $slew
+    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        lappend drivers [sta::get_full_name [$edge from_pin]]
       }
     }
+    $edges finish
   }
-  if {$worst eq ""} {
-    stop "no load on the partition's clock pin u_grain/clk"
+  set drivers [lsort -unique $drivers]
+  if {[llength $drivers] != 1} {
+    stop "[llength $drivers] drivers found for the partition's clock pin u_grain/clk, one expected"
   }
-  puts $stream "block_clock u_grain/clk [format %.2f $worst]"
+  set worst ""
+  foreach rise_fall {rise fall} {
+    set slew [sta::time_sta_ui [[lindex [[get_pins [lindex $drivers 0]] vertices] 0] slew $rise_fall max]]
+    if {$worst eq "" || $slew > $worst} {
+      set worst $slew
+    }
+  }
+  puts $stream "block_clock u_grain/clk [format %.2f $worst] [lindex $drivers 0]"
 }
 
 # input capacitance

@@ -48,18 +48,20 @@ if [[ -z $flat ]]; then
 fi
 
 # the partition's view holds only while its clock pin sees no slower edge than the one it was
-# characterized at (GRAIN_CLOCK_TRANSITION, ps for each corner, as the views were written)
+# characterized at (GRAIN_CLOCK_TRANSITION, ps for each corner, as the views were written),
+# read at the output of the top's driver of the pin
 budgets=${GRAIN_CLOCK_TRANSITION:-}
 for corner in slow typical fast; do
   budget=$(awk -v corner=$corner '{for (i = 1; i < NF; i += 2) if ($i == corner) print $(i + 1)}' <<< "$budgets")
   slew=$(awk '$1 == "block_clock" && $2 == "u_grain/clk" {print $3}' "$flat/flat_func_$corner.arcs" 2>/dev/null)
+  driver=$(awk '$1 == "block_clock" && $2 == "u_grain/clk" {print $4}' "$flat/flat_func_$corner.arcs" 2>/dev/null)
   if [[ -z $budget || -z $slew ]]; then
     summary+=("partition clock edge $corner: FAIL, no budget in GRAIN_CLOCK_TRANSITION or no slew in flat_func_$corner.arcs")
     status=1
   elif awk -v slew="$slew" -v budget="$budget" 'BEGIN {exit !(slew <= budget)}'; then
-    summary+=("partition clock edge $corner: pass, $slew ps at u_grain/clk against the view's $budget ps")
+    summary+=("partition clock edge $corner: pass, $slew ps from $driver into u_grain/clk against the view's $budget ps")
   else
-    summary+=("partition clock edge $corner: FAIL, $slew ps at u_grain/clk against the view's $budget ps")
+    summary+=("partition clock edge $corner: FAIL, $slew ps from $driver into u_grain/clk against the view's $budget ps")
     status=1
   fi
 done

@@ -71,7 +71,7 @@ damaged_copy slow_clock_pin
 mkdir -p "$work/slow_clock_pin.flat"
 cp "$flat"/*.arcs "$work/slow_clock_pin.flat/"
 sed -i '/^block_clock /d' "$work/slow_clock_pin.flat/flat_func_slow.arcs"
-echo "block_clock u_grain/clk 999.00" >> "$work/slow_clock_pin.flat/flat_func_slow.arcs"
+echo "block_clock u_grain/clk 999.00 clkbuf_u_grain_clk_pin/Y" >> "$work/slow_clock_pin.flat/flat_func_slow.arcs"
 expect_failure slow_clock_pin "partition clock edge slow: FAIL, 999.00 ps" "$work/slow_clock_pin.flat"
 
 exit $status

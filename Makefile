@@ -112,6 +112,11 @@ TOP_GRAIN_VIEWS ?= $(GRAIN_VIEWS)
 # 17 to 19 ps at FF by the cell library's tables. The flat comparison of the hand-off reads
 # the pin's slew against these figures
 GRAIN_CLOCK_TRANSITION = slow 35 typical 25 fast 19
+# the edge at the partition's other inputs in ps, the view's characterization and its
+# max_transition at each input, which the top's repair then keeps (flow/scripts/write_views.tcl):
+# about what a BUFx4 gives into a few fF over a short wire, scaled across the corners as the
+# clock pin's edge
+GRAIN_DATA_TRANSITION = slow 50 typical 36 fast 27
 
 # the three corners' sessions run side by side, each logged to the views' folder
 grain-views:
@@ -119,6 +124,7 @@ grain-views:
 	for corner in slow typical fast; do \
 	  MCTF_ODB=$(GRAIN_RESULTS)/$(VIEWS_SOURCE).odb MCTF_SDC_FILE=$(abspath flow/constraints/mctf_grain_func.sdc) \
 	  MCTF_CORNER=$$corner MCTF_VIEWS=$(GRAIN_VIEWS) MCTF_CLOCK_PORT=clk MCTF_CLOCK_TRANSITION="$(GRAIN_CLOCK_TRANSITION)" \
+	  MCTF_DATA_TRANSITION="$(GRAIN_DATA_TRANSITION)" \
 	  $(if $(filter 6_final,$(VIEWS_SOURCE)),MCTF_SPEF=$(GRAIN_RESULTS)/6_final.spef) \
 	  $(if $(filter 3_place 3_%,$(VIEWS_SOURCE)),,MCTF_CLOCK_TREE=1) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/write_views.tcl > $(GRAIN_VIEWS)/$$corner.log 2>&1 & \

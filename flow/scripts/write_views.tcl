@@ -67,9 +67,53 @@ if {[info exists ::env(MCTF_CLOCK_TRANSITION)]} {
   puts "write_views: $::env(MCTF_CLOCK_PORT) characterized at [dict get $::env(MCTF_CLOCK_TRANSITION) $corner] ps"
 }
 
+# the edge at the other input ports, in ps for each corner: the view's scalar setup and hold
+# values follow the delay of the first cells inside, which slows with the edge. In the top of
+# run 031 the scan input scan_in[7] saw 78 ps at SS from a buffer far from the pin, and the
+# hand-off's view of the top, with the partition characterized at a sharp edge, read its setup
+# and hold 31.6 ps apart from flat timing (24.8 ps of it from this edge). The value is also
+# written as each input's max_transition, so that the parent level's repair keeps its edges at
+# the pins within it
+if {[info exists ::env(MCTF_DATA_TRANSITION)]} {
+  if {![dict exists $::env(MCTF_DATA_TRANSITION) $corner]} {
+    error "write_views: MCTF_DATA_TRANSITION has no value for $corner"
+  }
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {![info exists ::env(MCTF_CLOCK_PORT)] || [get_full_name $port] ne $::env(MCTF_CLOCK_PORT)} {
+      lappend data_ports $port
+    }
+  }
+  set_input_transition [dict get $::env(MCTF_DATA_TRANSITION) $corner] $data_ports
+  puts "write_views: [llength $data_ports] data inputs characterized at [dict get $::env(MCTF_DATA_TRANSITION) $corner] ps"
+}
+
 file mkdir $::env(MCTF_VIEWS)
 set design [[ord::get_db_block] getName]
 write_timing_model $::env(MCTF_VIEWS)/${design}_$corner.lib
+if {[info exists ::env(MCTF_DATA_TRANSITION)]} {
+  set lib $::env(MCTF_VIEWS)/${design}_$corner.lib
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set limit [dict get $::env(MCTF_DATA_TRANSITION) $corner]
+  set limited 0
+  foreach port $data_ports {
+    set name [get_full_name $port]
+    set pattern "pin(\"$name\") \{\n      direction : input;\n"
+    set at [string first $pattern $text]
+    if {$at < 0} {
+      error "write_views: no input pin $name in $lib"
+    }
+    set end [expr {$at + [string length $pattern]}]
+    set text [string replace $text $at [expr {$end - 1}] "${pattern}      max_transition : $limit;\n"]
+    incr limited
+  }
+  set stream [open $lib w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "write_views: max_transition $limit on $limited data inputs"
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(MCTF_VIEWS)/$design.lef
 }

@@ -338,3 +338,33 @@ macros).
      - none
      - none
      - see record
+   * - 032_eco_port_budgets
+     - 645a395 (first start at e78c212 stopped)
+     - partition
+     - ECO stage in the finish stage on run 020's route, with the port budgets from the mean arrival and the clock pin moved off a branch net; whole sign-off run
+     - -14.1
+     - -100
+     - +8.5 at FF
+     - none
+     - 4 markers (two shorts to VDD), LVS fails
+     - 8,400.25 (sign-off cell area)
+   * - 033_handoff_edges
+     - 31c6490, on the hand-off of run 031
+     - top
+     - hand-off check again: the clock edge read at the top's driver passes; Liberty against flat fails at 31.6 ps on the partition's scan inputs, from their data edge
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not reported
+   * - 034_top_cts_budgets
+     - working tree of 645a395, not kept
+     - top
+     - tree and global route stages with the port budgets shifted at the tree stage; stopped in global route
+     - +24.3 after the tree, -67.6 in global route's repair
+     - not reported
+     - +0.4 after the tree (2,916 hold buffers)
+     - not reached
+     - not routed
+     - not reported

@@ -368,3 +368,13 @@ macros).
      - not reached
      - not routed
      - not reported
+   * - 035_top_on_partition_032
+     - 3910736
+     - top
+     - floorplan to global route on the partition of run 032 and its new views; stopped after global route, timing far from met
+     - -115.0 (global route parasitics)
+     - not reported
+     - -38.8
+     - none (22.35%)
+     - not routed
+     - not reported

@@ -19,7 +19,8 @@ LVS failing on one short to VDD among four routing violations, and setup at SS o
 -14.1 ps. The latest top is run 031 (runs/031), built on the partition of run 030: its whole
 sign-off run at commit 8e96ecf gave SIGNOFF FAIL with slack, clocks and levels open. At this
 commit the partition's views have changed (runs/033), so `make signoff` builds the top again
-from its floorplan; that build is not recorded here. The table gives each target with the
+from its floorplan; that build (runs/035) was stopped after global route at -115.0 ps setup and
+-38.8 ps hold on its own parasitics, and has no routed database. The table gives each target with the
 latest measured figure, the commit whose files produced it and the run that measured it;
 `signoff/pending` lists every open item.
 

@@ -24,8 +24,8 @@ GRAIN_STAGES = \
     flow/common.mk flow/grain/config.mk flow/constraints/mctf_grain_func.sdc $(SCRIPTS)/design_files.py \
     $(SCRIPTS)/synth_memories.tcl) \
   2=$(call list,$(addprefix $(SCRIPTS)/,floorplan_util.tcl grain_macros.tcl grain_pins.tcl grain_pdn.tcl scan_replace.tcl)) \
-  3=$(call list,$(addprefix $(SCRIPTS)/,grain_regions.tcl scan_stitch.tcl)) \
-  4=$(call list,$(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl clock_trunk.tcl)) \
+  3=$(call list,$(addprefix $(SCRIPTS)/,grain_regions.tcl grain_place_post.tcl scan_stitch.tcl)) \
+  4=$(call list,$(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl grain_cts_post.tcl gate_balance.tcl clock_trunk.tcl)) \
   5=$(call list,flow/route.mk $(SCRIPTS)/grain_route_pre.tcl $(SCRIPTS)/route_post.tcl) \
   6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl grain_final_pre.tcl route_eco.tcl port_budgets.tcl))
 TOP_STAGES = \

@@ -31,9 +31,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 # place
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/grain_regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/grain_place_post.tcl
 
 # repair aims 20% inside the slew and capacitance limits: run 012 met 320 ps on the flow's
 # estimates, and after extraction 66 pins were up to 84 ps over it at SS
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# clock gates balanced after the tree is built, early gates only (flow/scripts/grain_cts_post.tcl)
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/grain_cts_post.tcl

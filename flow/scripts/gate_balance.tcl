@@ -8,6 +8,11 @@
 # beside it, fed from an earlier net of its branch, when late
 set gate_window 15.0
 set gate_buffer BUFx12_ASAP7_75t_L
+# ::gate_balance_late 0 leaves late gates in place and balances only the early ones, whose
+# buffers stand beside the gate (the partition, flow/scripts/grain_cts_post.tcl)
+if {![info exists ::gate_balance_late]} {
+  set ::gate_balance_late 1
+}
 set block [ord::get_db_block]
 
 proc to_ps {seconds} {
@@ -128,7 +133,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       incr early
       puts "gate_balance: [$gate getName] [format %+.1f $offset] ps, $count buffers ahead of it"
-    } elseif {$offset > $gate_window} {
+    } elseif {$offset > $gate_window && $::gate_balance_late} {
       # the earlier net whose buffer output plus one stage comes closest to the target
       set target [expr {[clock_arrival_ps $clock_pin] - $offset}]
       set net [$clock_pin getNet]

@@ -50,6 +50,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the window bus leaves the residual column's gap into the lane channel between the two
+# groups' boxes. In runs 012 to 032 the cells there stood at 74 to 91% of the row area in the
+# routed layout (mostly hold buffers of the groups' window registers), and every detailed
+# route left its last violations there, beside the M3 landings of the power via stacks. A
+# partial placement blockage over the channel's width, level with the gap, keeps the global
+# placement at about a third of the rows there (trial on run 032's pin placement: 70% gave
+# 29 to 36% against 52 to 58% without it), which leaves room for the buffers added later
+set residual_boxes {}
+foreach macro $residual {
+  lappend residual_boxes [[$macro getBBox] yMin] [[$macro getBBox] yMax]
+}
+set residual_boxes [lsort -integer $residual_boxes]
+set channel_bottom [snap [lindex $residual_boxes 1] [$core yMin] $row]
+set channel_top [snap [lindex $residual_boxes 2] [$core yMin] $row]
+set channel [odb::dbBlockage_create $block $region_left $channel_bottom $region_right $channel_top]
+$channel setMaxDensity 70
+puts "grain_regions: placement density 70% in the lane channel beside the residual gap,\
+  [ord::dbu_to_microns $region_left] [ord::dbu_to_microns $channel_bottom]\
+  [ord::dbu_to_microns $region_right] [ord::dbu_to_microns $channel_top]"
+
 foreach group [lsort -integer [array names members]] {
   if {$group >= [llength $group_boxes]} {
     error "grain_regions: no box for lane group $group"

@@ -27,7 +27,7 @@ GRAIN_STAGES = \
   3=$(call list,$(addprefix $(SCRIPTS)/,grain_regions.tcl grain_place_post.tcl scan_stitch.tcl)) \
   4=$(call list,$(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl grain_cts_post.tcl gate_balance.tcl clock_trunk.tcl)) \
   5=$(call list,flow/route.mk $(SCRIPTS)/grain_route_pre.tcl $(SCRIPTS)/route_post.tcl) \
-  6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl grain_final_pre.tcl route_eco.tcl port_budgets.tcl))
+  6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl grain_final_pre.tcl route_eco.tcl port_budgets.tcl eco_skew.tcl))
 TOP_STAGES = \
   1=$(call list,$(shell python3 $(SCRIPTS)/design_files.py design.json --hardened designs/mctf_grain.json flow/top/mctf_grain_blackbox.sv) \
     flow/common.mk flow/top/config.mk flow/constraints/botley_mctf_func.sdc $(SCRIPTS)/design_files.py \
@@ -39,7 +39,7 @@ TOP_STAGES = \
   4=$(call list,$(addprefix $(SCRIPTS)/,top_cts_pre.tcl cts_pre.tcl top_cts_post.tcl cts_post.tcl clock_leaves.tcl \
     block_clock_buffer.tcl gate_balance.tcl clock_trunk.tcl)) \
   5=$(call list,flow/route.mk $(addprefix $(SCRIPTS)/,top_route_pre.tcl global_route_report.tcl route_post.tcl)) \
-  6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl top_final_pre.tcl route_eco.tcl port_budgets.tcl) $(GRAIN_RESULTS)/6_final.gds)
+  6=$(call list,$(addprefix $(SCRIPTS)/,final_pre.tcl top_final_pre.tcl route_eco.tcl port_budgets.tcl eco_skew.tcl) $(GRAIN_RESULTS)/6_final.gds)
 GRAIN_STAMP = python3 $(SCRIPTS)/stage_stamp.py $(STAMP_ARGS) $(GRAIN_RESULTS) $(GRAIN_STAGES)
 TOP_STAMP = python3 $(SCRIPTS)/stage_stamp.py $(STAMP_ARGS) $(TOP_RESULTS) $(TOP_STAGES)
 

@@ -192,6 +192,11 @@ foreach move $sink_moves {
 }
 puts "route_eco: [llength $sink_moves] register clock pins moved to a tree buffer"
 
+# capture clocks delayed at the worst setup end points where the registers' own paths and
+# input hold can spare it (eco_skew.tcl)
+source [file join [file dirname [info script]] eco_skew.tcl]
+eco_skew $setup_margin $hold_margin
+
 set repair_start [clock seconds]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap,buffer"

@@ -15,6 +15,33 @@ if {![info exists ::gate_balance_late]} {
 }
 set block [ord::get_db_block]
 
+# a late gate's new feed comes only from a net whose buffer stands within gate_tap_reach of it
+# and on its side of every macro: at the top, taps from across a bank column (delaynet_14 and
+# delaynet_11 of run 035, 7 to 9 such sinks each) read 20 to 45 ps later on the global route's
+# wires than on the placement estimate, since the crossing wire has few tracks over the column
+set gate_tap_reach [ord::microns_to_dbu 50.0]
+set gate_obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend gate_obstacles [$inst getBBox]
+  }
+}
+proc tap_in_reach {obstacles reach from_x from_y to_x to_y} {
+  if {abs($from_x - $to_x) + abs($from_y - $to_y) > $reach} {
+    return 0
+  }
+  set low_x [expr {min($from_x, $to_x)}]
+  set high_x [expr {max($from_x, $to_x)}]
+  set low_y [expr {min($from_y, $to_y)}]
+  set high_y [expr {max($from_y, $to_y)}]
+  foreach box $obstacles {
+    if {[$box xMin] < $high_x && [$box xMax] > $low_x && [$box yMin] < $high_y && [$box yMax] > $low_y} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc to_ps {seconds} {
   return [expr {$seconds * 1e12}]
 }
@@ -155,13 +182,15 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         set error [expr {abs($arrival + $stage - $target)}]
         set used [expr {[dict exists $taps [$net getName]] ? [dict get $taps [$net getName]] : 0}]
-        if {$used < $gate_taps && ($best eq "" || $error < $best_error)} {
+        lassign [[$upstream getInst] getLocation] tap_x tap_y
+        set reachable [tap_in_reach $gate_obstacles $gate_tap_reach $tap_x $tap_y $x $y]
+        if {$reachable && $used < $gate_taps && ($best eq "" || $error < $best_error)} {
           set best $net
           set best_error $error
         }
       }
       if {$best eq ""} {
-        puts "gate_balance: [$gate getName] [format %+.1f $offset] ps, no earlier net in its branch"
+        puts "gate_balance: [$gate getName] [format %+.1f $offset] ps, no earlier net of its branch in reach"
         continue
       }
       set old_net [$clock_pin getNet]

@@ -378,3 +378,23 @@ macros).
      - none (22.35%)
      - not routed
      - not reported
+   * - 036_partition_channel
+     - c187a97 and e414e8c
+     - partition
+     - synthesis to GDS with the lane channel relieved in global placement and capture clocks delayed in the ECO stage
+     - -6.5 (sign-off; ECO stage -4.1)
+     - -11.2
+     - +12.6
+     - none (27.22%)
+     - none; LVS passes
+     - not reported
+   * - 037_top_tree_on_global_route
+     - working trees of 0e12f70, kept in b318ffe
+     - top
+     - tree and global route stages on run 035's placement: the tree read on the global route's wires, two tree-stage changes judged
+     - +15.58 after global route with both changes (run 035: -114.97)
+     - 0.0
+     - -6.83 (run 035: -38.81)
+     - none (22.40%)
+     - not routed
+     - not reported

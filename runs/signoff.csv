@@ -22,15 +22,15 @@ mctf_grain,bench_samples_per_kcycle,1000
 mctf_grain,bench_steady_end_ns,20282
 mctf_grain,bench_steady_start_ns,4769
 mctf_grain,bench_strip_latency_cycles,15
-mctf_grain,cell_area_um2,8400.25
+mctf_grain,cell_area_um2,8340.96
 mctf_grain,core_area_um2,23593
 mctf_grain,die_area_um2,24270.5
 mctf_grain,excepted_endpoints,0
 mctf_grain,exceptions,2
-mctf_grain,hold_slack_ns,0.008479
+mctf_grain,hold_slack_ns,0.01264
 mctf_grain,period_ns,0.84175
-mctf_grain,power_mw,40.241
-mctf_grain,setup_slack_ns,-0.014137
+mctf_grain,power_mw,40.2672
+mctf_grain,setup_slack_ns,-0.006451
 mctf_grain,synth_cells,52829
 mctf_grain,timed_endpoints,40584
-mctf_grain,wire_length_um,421148
+mctf_grain,wire_length_um,418507

@@ -13,41 +13,43 @@ PDK at 1.188 GHz as one hardened block (`botley_mctf`) holding one hardened part
 
 The design is not signed off. Release 1.0 (tag `v1.0`, runs/029) is the top of run 026 with
 the partition of run 020: `make signoff` at commit 4b7fd42 gives SIGNOFF OPEN at both levels,
-and `signoff run --release` gives SIGNOFF FAIL at both levels. The latest partition is run 032
-(commit 645a395, runs/032): its whole sign-off run gives SIGNOFF FAIL with 23 checks passing,
-LVS failing on one short to VDD among four routing violations, and setup at SS open at
--14.1 ps. The latest top is run 031 (runs/031), built on the partition of run 030: its whole
-sign-off run at commit 8e96ecf gave SIGNOFF FAIL with slack, clocks and levels open. At this
-commit the partition's views have changed (runs/033), so `make signoff` builds the top again
-from its floorplan; that build (runs/035) was stopped after global route at -115.0 ps setup and
--38.8 ps hold on its own parasitics, and has no routed database. The table gives each target with the
-latest measured figure, the commit whose files produced it and the run that measured it;
-`signoff/pending` lists every open item.
+and `signoff run --release` gives SIGNOFF FAIL at both levels. The latest partition is run 036
+(flow of commit e414e8c, runs/036): its whole sign-off run at b318ffe gives SIGNOFF FAIL with 23
+checks passing; routing and LVS now pass (their stale pending rows are removed), setup at SS is
+open at -6.5 ps on 4 end points, and one register clock pin is at 66.0 ps of clock slew at TT.
+The latest routed top is run 031 (runs/031), built on the partition of run 030: its whole
+sign-off run at commit 8e96ecf gave SIGNOFF FAIL with slack, clocks and levels open. The top's
+tree stage was changed after its build on run 032's partition stopped at -115.0 ps setup after
+global route (runs/035): on the same placement the changed flow ends global route at +15.58 ps
+setup and -6.83 ps hold (runs/037). The top has not been routed on the partition of run 036,
+so `make signoff` at this commit builds it again from its floorplan. The table gives each target
+with the latest measured figure, the commit whose files produced it and the run that measured
+it; `signoff/pending` lists every open item.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clk_core setup at SS, partition, routed | met | -39.5 ps (104 of 20,251 end points) in release 1.0; -14.1 ps (22 end points) with the ECO stage of runs/032, the same figure as the stage's own last timing | whole sign-off run, 84f6d78, runs/020; whole sign-off run at 645a395, runs/032 |
+| clk_core setup at SS, partition, routed | met | -39.5 ps (104 of 20,251 end points) in release 1.0; -6.5 ps (4 end points, worst cfg_addr[1] to u_regs/pivot_min[26]) with the ECO stage's capture clock step of runs/036 (the stage's own figure -4.1 ps) | whole sign-off run, 84f6d78, runs/020; whole sign-off run at b318ffe, runs/036 |
 | clk_core setup at SS, top, routed | met | -21.3 ps (53 of 22,893 end points), all from input ports (axi_rdata into the writer's slots, blk_data, four ref_chroma_base registers); -112.3 ps in release 1.0 | whole sign-off run at 8e96ecf, runs/031 |
-| hold at FF, func | met | met at both levels (top +8.9 ps, partition +8.5 ps at FF) | whole sign-off runs, runs/031 and runs/032 |
+| hold at FF, func | met | met at both levels (top +8.9 ps, partition +12.6 ps at FF) | whole sign-off runs, runs/031 and runs/036 |
 | hold in shift | met | top -2.5 ps at FF at two blk_data inputs (beat_data[21], beat_valid), met at SS and TT; the register bridge's fabric-to-core D pins are not timed in shift (shift constraints, with the proof); the chains step between trees through 10 lockup latches | whole sign-off run at 8e96ecf, runs/031 |
 | flat timing across the levels | met | func setup -33.7 ps at SS (111 end points, the top's input paths, counted from the mean clock over both levels); func hold +9.1 ps, shift hold +6.9 ps at FF and shift setup met; boundary paths +46.0 and +32.5 ps | scripts/flat_timing.sh, runs/031 |
-| partition routing | clean on M2 to M6 | four M3 violations beside the landings of the power via stacks between the lane groups' regions, two of them shorts of one net to VDD (routing open, LVS fails); DRC passes. Run 030 had one spacing violation there | whole sign-off run at 645a395, runs/032 |
+| partition routing | clean on M2 to M6 | no violation; LVS and DRC pass. Runs 012 to 032 left one to four M3 violations in the lane channel beside the power via stacks, which runs/036 relieved in global placement | whole sign-off run at b318ffe, runs/036 |
 | top routing | clean on M1 to M7 | no violations after the ECO stage's route (six passes); sign-off routing, DRC and LVS pass | whole sign-off run at 8e96ecf, runs/031 |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; LVS fails (one short), clocks failed only on its stale pending row (removed: no register clock pin over 60 ps now), routing and slack open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | 645a395 on the layout of runs/032; 4b7fd42, runs/029 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; routing and LVS fail only on their stale pending rows (removed), clocks fails at one register clock pin (66.0 ps at TT), slack open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | b318ffe on the layout of runs/036; 4b7fd42, runs/029 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass, grid, lvs, drc, routing, rtl and ir among them; electrical fails only on its stale pending row (no pin over the limits); slack, clocks and levels open. Release 1.0: `make signoff` SIGNOFF OPEN, 25 pass | 8e96ecf on the layout of runs/031; 4b7fd42, runs/029 |
 | SLVT share | at most 25% of cells | top 2.0%, partition 0%, both 1.2% | scripts/targets.sh, runs/031 |
-| clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 549.7 ps, skew 145.2 ps, port skew 132.0 ps (602.4, 206.4 and 148.4 ps in release 1.0); clock slew over 60 ps at TT at 1 pin (77.6 ps; 178 pins before); partition skew 85.6 ps and no clock pin over 60 ps (53.6 ps, runs/032); between the levels 99.2 ps; hclk 148.1 ps and 11.9 ps | scripts/targets.sh and the whole sign-off run, runs/031 |
+| clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 549.7 ps, skew 145.2 ps, port skew 132.0 ps (602.4, 206.4 and 148.4 ps in release 1.0); clock slew over 60 ps at TT at 1 pin (77.6 ps; 178 pins before); partition skew 81.7 ps, port skew 42.7 ps, one clock pin over 60 ps at TT (66.0 ps, runs/036); between the levels 99.2 ps; hclk 148.1 ps and 11.9 ps | scripts/targets.sh and the whole sign-off run, runs/031 |
 | PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/031 |
 | flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on CI's placement (judged at the start); 58.9% on the final layout (reported) | doc/specification.rst (RTL freeze), runs/019, runs/031 |
-| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.57% VDD, 1.42% VSS, 0.16% VDDA, 0.24% VSSA; partition 0.33% VDD, 0.34% VSS | sign-off ir, runs/031 and runs/030 |
-| power, sustained workload | reported | top 123.15 mW with the partition; partition alone 40.24 mW (estimates: typical-only SRAM views) | whole sign-off runs at 8e96ecf and 5d21d91, runs/031 and runs/030 |
+| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.57% VDD, 1.42% VSS, 0.16% VDDA, 0.24% VSSA; partition 0.32% VDD, 0.30% VSS | sign-off ir, runs/031 and runs/036 |
+| power, sustained workload | reported | top 123.15 mW with the partition; partition alone 40.27 mW (estimates: typical-only SRAM views) | whole sign-off runs at 8e96ecf and b318ffe, runs/031 and runs/036 |
 | strip latency | at most 18 cycles | 15 cycles | whole sign-off runs, runs/026 |
 | throughput | at least 999 samples per 1000 cycles | 1000 | whole sign-off runs, runs/026 |
 | coverage | 90% of lines and branches | pass at both levels | whole sign-off runs at f8d3c9b and 23eb2f9 |
 | mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | whole sign-off runs at f8d3c9b and 23eb2f9 |
 | hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | run 027 (release 1.0): 21 files, GDS check pass, 533 of 533 pins, port slack +55.6 ps setup at SS and +20.6 ps hold at FF; Liberty against flat 36.4 ps at SS on the partition's scan ports (fails). Run 031, checked again at 31c6490: the owner's load passes (+54.7 ps setup at SS, +23.9 ps hold at FF), the partition's clock edge at the top's driver passes (28.9, 16.6 and 12.1 ps against 35, 25 and 19 ps), and Liberty against flat fails at 31.6, 26.4 and 20.7 ps on the scan inputs entering the partition, whose views were characterized at a sharp data edge (runs/033; the views now take a 50, 36 and 27 ps edge). The self-test fails the check on a missing pin, a missing arc and a slow clock pin, as it must | make handoff, handoff-check and handoff-check-selftest, runs/027, runs/031 and runs/033 |
 | four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh, runs/031 |
-| scan shift | every chain shifts | all 8 partition chains and all 16 at the top on the final netlists (9 + 20 checks) | scripts/scan_shift.sh, runs/031 |
+| scan shift | every chain shifts | all 8 partition chains (9 checks, runs/036) and all 16 at the top (20 checks, runs/031) on the final netlists | scripts/scan_shift.sh, runs/031 and runs/036 |
 
 The RTL is frozen at commit 7013bfc (doc/specification.rst, section RTL freeze); neither
 level is signed off. Both levels' finish stages run the ECO stage (flow/scripts/route_eco.tcl,
@@ -55,11 +57,16 @@ runs/026, runs/030 and runs/032): it reads the constraints again on its extracte
 counts the port budgets from the mean clock arrival (flow/scripts/port_budgets.tcl), moves a
 register clock pin over 60 ps of clock slew off a branch net of the tree, repairs the routed
 database and routes the whole level again. Without the budget step the top's stage had read
-its input paths 17 ps better than sign-off (runs/032). The partition's layout is run 032 (run
-020's route with that stage). The top of run 031 was built on run 030, with the top's own
+its input paths 17 ps better than sign-off (runs/032). Before its repair the stage delays the
+capture clock of a register that misses setup, with up to three clock buffers beside it, where
+the paths it launches and its input hold can spare the delay (flow/scripts/eco_skew.tcl,
+runs/036). The partition's layout is run 036, placed with a density limit over the lane
+channel during global placement (flow/scripts/grain_regions.tcl). The top of run 031 was built on run 030, with the top's own
 steps after the clock tree (flow/scripts/top_cts_post.tcl): register leaves split at the bank
 columns, the partition's clock pin driven by a buffer at the pin, and the clock gates balanced
 to the registers' mean latency, all on placement estimates, before the tree stage's repair.
+Since runs/037 the tree stage also repairs clock wires to at most 80 um before the gate balance,
+and the balance feeds a late gate only from a buffer within 50 um with no macro between.
 The partition's views are written with the edge that buffer delivers at the clock pin (35, 25
 and 19 ps at SS, TT and FF) and with a 50, 36 and 27 ps edge at every other input, which they
 also state as those inputs' max_transition (runs/033). Run 028 had tried clock edits on the

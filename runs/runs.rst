@@ -398,3 +398,13 @@ macros).
      - none (22.40%)
      - not routed
      - not reported
+   * - 038_top_on_partition_036
+     - b318ffe
+     - top
+     - floorplan to the tree stage on the partition of run 036; stopped after the tree stage
+     - -202.7 after the tree stage's repair
+     - not reported
+     - -12.1 (10,050 hold buffers)
+     - not routed
+     - not routed
+     - not reported

@@ -21,8 +21,10 @@ The latest routed top is run 031 (runs/031), built on the partition of run 030: 
 sign-off run at commit 8e96ecf gave SIGNOFF FAIL with slack, clocks and levels open. The top's
 tree stage was changed after its build on run 032's partition stopped at -115.0 ps setup after
 global route (runs/035): on the same placement the changed flow ends global route at +15.58 ps
-setup and -6.83 ps hold (runs/037). The top has not been routed on the partition of run 036,
-so `make signoff` at this commit builds it again from its floorplan. The table gives each target
+setup and -6.83 ps hold (runs/037). The top has not been routed on the partition of run 036:
+its build from the floorplan (runs/038) was stopped after the tree stage at -202.7 ps setup,
+with the reference banks' clocks about 500 ps behind their readers, and `make signoff` at this
+commit builds it again from its floorplan. The table gives each target
 with the latest measured figure, the commit whose files produced it and the run that measured
 it; `signoff/pending` lists every open item.
 

@@ -44,8 +44,10 @@ reference banks, whose gates drive only memory clock pins and which the gate bal
 does not measure, clock about 500 ps after the registers that read them. The worst hold end
 points are the banks' and the strip buffers' own inputs (-375.2 ps at g_bank[2]'s write enable,
 -362.4 ps at g_strip[1]'s address), and the repair's 10,050 hold buffers went there and to the
-paths around them. Not determined in this session: why the tree builder balanced the gates'
-tree with such a chain on this placement and not on run 035's.
+paths around them. On run 035's tree stage database, read the same way, g_bank[1]'s clock pin
+gets its clock at 515.0 ps at SS, behind six delay buffers (delaybuf_22 to delaybuf_26 and
+delaybuf_21). Not determined in this session: why the tree builder balanced the gates' tree
+with a chain of 22 on this placement.
 
 What stays open: the top's tree stage on this placement (the bank gates' chain), then its
 global and detailed route, sign-off, flat timing, targets and the hand-off. build/ holds run

@@ -13,6 +13,11 @@ set gate_buffer BUFx12_ASAP7_75t_L
 if {![info exists ::gate_balance_late]} {
   set ::gate_balance_late 1
 }
+# ::gate_balance_memories 1 also balances a gate that clocks only memories, by the memories'
+# clock pins (the top's reference banks and strip buffers, flow/scripts/top_cts_post.tcl)
+if {![info exists ::gate_balance_memories]} {
+  set ::gate_balance_memories 0
+}
 set block [ord::get_db_block]
 
 # a late gate's new feed comes only from a net whose buffer stands within gate_tap_reach of it
@@ -59,7 +64,7 @@ proc clock_arrival_ps {iterm} {
   return [to_ps [tcl::mathfunc::max {*}[dict values [dict get $found clk_core]]]]
 }
 
-# registers below a gate, through tree buffers
+# registers below a gate, through tree buffers, and with ::gate_balance_memories its memories
 proc gate_registers {net} {
   set registers {}
   foreach sink [$net getITerms] {
@@ -73,6 +78,9 @@ proc gate_registers {net} {
         lappend registers {*}[gate_registers $output]
       }
     } elseif {[[$sink getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend registers $sink
+    } elseif {$::gate_balance_memories && [string match fake* [$master getName]]
+              && [[$sink getMTerm] getName] in {clk rclk wclk}} {
       lappend registers $sink
     }
   }

@@ -21,6 +21,7 @@ proc repair_timing_helper {args} {
   # (runs/037)
   repair_clock_nets -max_wire_length 80
   estimate_parasitics -placement
+  set ::gate_balance_memories 1
   uplevel #0 [list source [file join $::top_cts_scripts gate_balance.tcl]]
   estimate_parasitics -placement
   report_worst_slack -max

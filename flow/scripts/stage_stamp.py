@@ -17,6 +17,12 @@ import time
 
 
 FINISH_ORDER = {"6_1_merged.gds": 6, "6_final.gds": 6.5}
+# synthesis writes its database with the LEF files of the floorplan stage's list (the pll's and
+# the partition's abstracts), and every later stage reads them from it: that database goes
+# when the floorplan stage's inputs change, and is made again from the kept netlist. Dropped
+# with synthesis only, the top of run 039 was floorplanned again on an older partition
+# abstract, whose pins stood elsewhere
+REMOVED_FROM = {"1_synth.odb": 2, "1_synth.sdc": 2}
 
 
 def main():
@@ -61,7 +67,8 @@ def main():
         path = os.path.join(results, name)
         parts = name.split("_")
         stage = int(parts[0]) if parts[0].isdigit() else 1
-        if parts[0].isdigit() and changed is not None and stage >= int(changed):
+        removed_from = REMOVED_FROM.get(name, stage)
+        if parts[0].isdigit() and changed is not None and removed_from >= int(changed):
             os.remove(path)
             continue
         # a copied result (3_place.odb) comes after its numbered steps, files of synthesis first

@@ -408,3 +408,23 @@ macros).
      - not routed
      - not routed
      - not reported
+   * - 039_top_memory_gates
+     - 0f09882
+     - top
+     - tree stage to GDS on run 038's placement, memory clock gates held back from the tree builder; placed on run 032's partition abstract
+     - +3.2 (sign-off; ECO stage +3.2)
+     - 0.0
+     - -9.4 in shift at FF (func +3.4)
+     - none (22.03%)
+     - none; LVS 80 opens at the partition's pins (run 032's abstract against run 036's GDS)
+     - not reported
+   * - 040_top_gates_on_routed_wires
+     - working tree of 4ce2df0, not kept
+     - top
+     - tree and global route stages on run 039's placement, the gates balanced on the global route's wires (trial)
+     - +17.26 after global route (run 039: +4.26)
+     - 0.0
+     - +4.52 (708 hold buffers at global route)
+     - none (22.39%)
+     - not routed
+     - not reported

@@ -177,7 +177,12 @@ What stays open
 ---------------
 
 The top is built again from synthesis with the stage-stamp fix, on the partition of run 036;
-that build was started at the end of this session (commit 4ce2df0) and was not finished in it.
+that build was started at the end of this session (commit 4ce2df0, eight threads) and reached
+global route in it: its floorplan holds run 036's pins (cfg_wdata[0] at y 99.264 um); after the
+tree stage +18.36 ps setup and -11.70 ps hold with 4,095 hold buffers (gate balance: worst gate
+70.9 ps from the mean); global route with no overflow (23.08%), setup repaired from -133.4 ps on
+1,494 end points to +20.5 ps, hold from -83.5 ps on 1,423 end points to -29.64 ps with 40
+buffers, where the repair stopped short (RSZ-0064). It was not routed in detail.
 The clock tree: the register skew on routed wires (223.7 ps) comes mostly from long nets of the
 tree builder's gate balancing over the bank columns (global route section, and runs/040); the
 three reference banks without an earlier tap in reach (g_bank[7], [8] and [12]) clock 68 to 119

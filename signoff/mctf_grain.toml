@@ -56,3 +56,8 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# drop analysis at the specification's memory figures, added to each macro's own Liberty power
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeregfile_64x64 = 0.8

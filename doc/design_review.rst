@@ -101,8 +101,9 @@ First reading
      - moderate
      - A frame whose picks all have one intensity leaves most bins with a count of 0, and
        sqrt(energy / count) gives NaN scale points.
-     - A bin whose count is below COUNT_THRESHOLD keeps its previous scale point and sets
-       BIN_KEPT.
+     - A bin gets a new scale point only when its count is above 0 and at least
+       COUNT_THRESHOLD. Every other bin keeps its previous scale point and sets BIN_KEPT,
+       and a frame with no pick keeps every scale point and sets only NO_PICK.
      - ``onebin`` (results read over AHB against the model), ``keep`` (a bin and a
        failed plane that keep their values into a second frame)
    * - R9
@@ -131,8 +132,8 @@ First reading
      - moderate
      - Block row 0 and block column 0 need window rows and columns outside the picture, so
        the fetcher addresses outside the frame.
-     - Samples outside the picture repeat the edge sample, and the fetcher never addresses
-       outside the frame. The fetch stage pads the last half block row.
+     - Samples outside the picture repeat the edge sample, and the fetcher reads only the
+       beats that hold words of the frame. The fetch stage pads the last half block row.
      - ``edges`` (vectors at the clamp pointing out of the picture at all four edges, a
        marker value in memory outside the planes)
    * - R13

@@ -384,8 +384,10 @@ The start-up order is:
    of a frame.
 
 ``core_rst_n`` may be pulsed alone at any time. The AXI port then drains the bursts still
-outstanding, the stream sources may simply continue, and the block resumes at the next
-start of frame. A loss of lock resets the core in the same way and has no minimum length.
+outstanding, the stream sources may continue the interrupted frame, and the block resumes
+at the next start of frame. The sources must not start the next frame before software has
+written the core registers again, because a frame started earlier is processed with their
+reset values. A loss of lock resets the core in the same way and has no minimum length.
 While the core is in reset ``blk_ready``, ``mv_ready`` and ``dn_valid`` are low, and after
 ``hresetn`` so is ``axi_arvalid``. The AXI outputs are not otherwise held, so the NoC
 router's port must stop with ``clk_core_out`` while the PLL is held in reset.

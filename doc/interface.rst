@@ -317,7 +317,9 @@ every output comes from a register. All signal pins are on its west edge.
    * - ``rst_n``
      - in
      - 1
-     - synchronized core reset, active low, used synchronously
+     - synchronized core reset, active low, used synchronously and registered at the
+       boundary, so the partition leaves reset at the second rising edge of ``clk`` with
+       ``rst_n`` high, and ``cfg_rd``, ``cfg_wr`` and ``smp_valid`` are ignored until then
    * - ``scan_en``
      - in
      - 1
@@ -456,8 +458,10 @@ what its reference window can serve without stalling, and adds the number of cla
 components of each beat to CLAMP_COUNT.
 
 After every core reset the block stream is discarded up to the first beat with SOF, and
-the vector stream up to the first beat with ``mv_sof``. The source may therefore simply
-continue after a core reset, and the block starts again at the next frame.
+the vector stream up to the first beat with ``mv_sof``. The source may therefore continue
+the interrupted frame after a core reset, and the block starts again at the next frame.
+The source must not start the next frame before software has written the core registers
+again, because a frame started earlier is processed with their reset values.
 
 Reference frames
 ================
@@ -473,9 +477,10 @@ zero). Row yy of a plane starts at its base plus yy x REF_STRIDE.
   slot i mod 6.
 
 Both planes have W samples a row and H rows. The stride is shared by both planes and both
-references and is a multiple of 32 bytes, and so are the base addresses. The
-block never reads a word outside word columns 0 to ceil(W / 6) - 1 or rows 0 to H - 1 of
-a plane.
+references and is a multiple of 32 bytes, and so are the base addresses. Reads are whole
+32-byte beats. The block never reads a beat that holds no word of columns 0 to
+ceil(W / 6) - 1 or lies outside rows 0 to H - 1 of a plane, but the last beat of a row may
+hold up to three words beyond column ceil(W / 6) - 1.
 
 AXI read master
 ===============
@@ -491,8 +496,10 @@ The block is a read-only AXI4 master with the AR and R channels only.
 * Once ``axi_arvalid`` is high it stays high with the same address and length until
   ``axi_arready``.
 * ``axi_rready`` may be low while the window writer is full.
-* A nonzero ``axi_rresp`` on any beat is a read error. It sets CORE_STATUS.AXI_ERROR, and
-  the first error after a core reset raises IRQ_STATUS.AXI_ERROR.
+* A nonzero ``axi_rresp`` on any beat except those dropped after a core reset is a read
+  error. It sets CORE_STATUS.AXI_ERROR, and the first error after a core reset raises
+  IRQ_STATUS.AXI_ERROR. The data of a beat with a read error is used as it arrives, so the
+  denoised output of the frames that read it is undefined.
 
 After ``hresetn`` the port starts idle with no burst outstanding. The interconnect is
 reset at the same time, so no beat of an earlier burst may arrive afterwards. After a core
@@ -514,7 +521,12 @@ AHB-Lite slave
   takes three core cycles, so an access lasts about nine ``hclk`` cycles (estimate).
 * A core or grain access ends with the two-cycle ERROR response when the core is in
   reset or PLL_RESET is set as it arrives, and when a core reset begins while it waits.
-* Unmapped addresses read 0 and ignore writes, with an OKAY response. Unmapped words in
+  An access refused as it arrives takes two wait states and then the ERROR response. A
+  core reset that begins in the last three ``hclk`` cycles of an access, after the
+  register access, may let it end OKAY. A read then returns the value from before the
+  reset, and a write is undone by it.
+* Unmapped addresses read 0 and ignore writes, with an OKAY response. Addresses 0x400 to
+  0xFFF answer with no wait state, whatever the state of the core. Unmapped words in
   0x100 to 0x3FF take the bridge's wait states and are refused like other core addresses
   while the core is in reset. Writes to read-only registers are ignored.
 * The fabric reset ends on the second ``hclk`` rising edge after ``hresetn`` rises, when
@@ -574,11 +586,13 @@ sees the core in reset or PLL_RESET is set, and core accesses end with ERROR whi
 
 IRQ_STATUS bits are set by events and cleared by writing 1. FRAME_DONE is set at each
 publication of grain results. AXI_ERROR is set by the first read error after a core
-reset. CORE_RESET is set by every core reset, whatever its cause and length. LOCK_LOST is
-set by every loss of lock that PLL_RESET did not request, however short. FRAME_DONE and
-AXI_ERROR come from the core as toggles through two-flop synchronizers, and events that
-arrive while the fabric sees the core in reset are dropped. ``irq`` is the registered OR
-of IRQ_STATUS and IRQ_ENABLE, so it follows a change one ``hclk`` cycle later.
+reset. CORE_RESET is set by every core reset, whatever its cause and length, and is held
+set while the core is in reset, so a write of 1 clears it only once CORE_IN_RESET reads 0.
+LOCK_LOST is set by every loss of lock that PLL_RESET did not request, however short.
+FRAME_DONE and AXI_ERROR come from the core as toggles through two-flop synchronizers, and
+events that arrive while the fabric sees the core in reset are dropped. ``irq`` is the
+registered OR of IRQ_STATUS and IRQ_ENABLE, so it follows a change one ``hclk`` cycle
+later.
 
 Core registers (``clk_core``)
 -----------------------------
@@ -785,8 +799,11 @@ port in the same cycle, or states that their order is free.
    * - A write of a new PLL_CODE while PLL_RESET is 0
      - Only PLL_RESET is written and the running code is kept.
    * - A core reset during a core or grain access
-     - The access ends with ERROR. A write that reached the register before the reset is
-       undone by it, so the register holds its reset value afterwards.
+     - The access ends with ERROR. A core reset that begins in the last three ``hclk``
+       cycles of an access, after the register access, may let it end OKAY, and a read
+       then returns the value from before the reset. A write that reached the register
+       before the reset is undone by it, so the register holds its reset value
+       afterwards.
    * - ``hresetn`` during an AHB transfer
      - The transfer is abandoned together with the bus master, which the same reset
        clears. Core registers return to their reset values as well.
@@ -799,4 +816,5 @@ port in the same cycle, or states that their order is free.
    * - Block or vector beats of an interrupted frame after a core reset
      - Accepted and discarded up to the next SOF or ``mv_sof``.
    * - Read data of bursts issued before a core reset
-     - Accepted and dropped. No new AR is issued until all have returned.
+     - Accepted and dropped, with their responses. No new AR is issued until all have
+       returned.

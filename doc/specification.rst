@@ -137,9 +137,10 @@ pixels 0 to 39, clipped to the frame) over every window row. At a 200-cycle read
 this takes about 1,250 cycles once per block row, about 85,000 cycles a 4K frame
 (estimate), which the 3.1 million spare cycles of a frame cover.
 
-**Picture edges.** The fetcher clips every burst to columns 0 to W-1 and rows 0 to H-1
-and never addresses outside the frame. The read stage clamps coordinates to the picture
-before it maps them to the ring, so samples outside the picture repeat the edge sample.
+**Picture edges.** The fetcher clips every burst to rows 0 to H-1 and to the beats that
+hold words of columns 0 to W-1. The window writer discards the words beyond the frame in
+the last beat of a row. The read stage clamps coordinates to the picture before it maps
+them to the ring, so samples outside the picture repeat the edge sample.
 
 **Bursts.** Each window row, plane and reference gives one AXI4 INCR burst of 256-bit
 beats over the words of the new columns, split in two where it would cross a 4 KB
@@ -148,7 +149,9 @@ boundary. A burst is at most 5 beats. A block needs 64 rows x 2 planes x 2 refer
 bursts outstanding on one ID. At one burst every 8 cycles that covers 256 cycles of read
 latency, against the 200 cycles (168 ns) for which the interconnect is specified. Frame
 size, stride and base addresses are sampled at the start of each frame's first fetch. A
-read error (nonzero RRESP) sets CORE_STATUS.AXI_ERROR and raises the AXI_ERROR interrupt.
+nonzero RRESP on a beat that is not dropped after a core reset sets the sticky
+CORE_STATUS.AXI_ERROR. The core sends the AXI_ERROR event to the fabric only as that bit
+rises, so only the first read error after a core reset sets IRQ_STATUS.AXI_ERROR.
 
 AXI port
 --------
@@ -482,9 +485,9 @@ field holds s - 6.
 
    scale = min(255, round_half_away_from_zero(sqrt(float(energy) / float(count)) * 8.0))
 
-A bin below the threshold keeps its previous scale point and sets GRAIN_STATUS.BIN_KEPT.
+Every other bin keeps its previous scale point and sets GRAIN_STATUS.BIN_KEPT.
 A plane that fails keeps its previous coefficients and shift and sets its PIVOT_FAIL bit.
-A frame with no pick changes no coefficient or scale point and sets NO_PICK.
+A frame with no pick changes no coefficient or scale point and sets only NO_PICK.
 
 Publication
 -----------
@@ -629,7 +632,7 @@ port reset, because AXI requires ARVALID low during ``hresetn`` while ``clk_core
 stopped. These four gates are the only outputs that do not come straight from a
 register. No other port can accept a transfer from logic in reset. The AXI port is not in
 reset during a core reset of other origin, and the AHB slave answers every core access
-with ERROR while the core is in reset.
+with ERROR while the fabric sees the core in reset.
 
 Every core reset sets IRQ_STATUS.CORE_RESET through a flop that is set asynchronously,
 because ``clk_core`` may be stopped.
@@ -656,7 +659,7 @@ Each reset alone
      - Resets the core domain and the partition, but not the AXI port, which drains the
        bursts still outstanding. The ingresses discard input up to the next start of
        frame, and the output of the interrupted frame is lost.
-     - CORE_RESET set. Core accesses end with ERROR while the core is in reset. Core and
+     - CORE_RESET set. Core accesses end with ERROR while CORE_IN_RESET is 1. Core and
        grain registers then hold their reset values, and CORE_STATUS.FETCH_BUSY is 1
        while bursts drain. Fabric registers are unchanged.
    * - Loss of lock
@@ -694,8 +697,8 @@ pulse clears.
 * The fabric sees a core reset through CORE_IN_RESET and the bridge, over a two-flop
   synchronizer into ``hclk`` that needs the reset state for about three ``hclk`` periods
   (7.5 ns). A 20 ns ``core_rst_n`` keeps the core in reset for at least 20 ns plus 18
-  core cycles, about 35 ns or 14 ``hclk`` periods, so a waiting AHB access always sees it
-  and ends with ERROR.
+  core cycles, about 35 ns or 14 ``hclk`` periods, so the fabric always sees it, and every
+  core access still waiting at that point ends with ERROR.
 * The bridge handshake and the AXI drain depend on no length. Each bridge side acts only
   after it has seen the other idle, the acknowledge synchronizer into ``hclk`` is never
   reset, and the drain counts bursts rather than cycles.

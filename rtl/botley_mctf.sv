@@ -59,6 +59,8 @@ module botley_mctf (
   logic        core_reset_n;
   logic        axi_rst_n;
   logic        lock_seen;
+  logic        lock_armed;
+  logic        lock_lost_event;
   logic        core_running;
   logic        core_reset_event;
   logic        core_held;
@@ -166,11 +168,13 @@ module botley_mctf (
     .pll_lock         (pll_lock),
     .pll_reset_request(pll_reset_request),
     .scan_mode        (scan_mode),
+    .lock_armed       (lock_armed),
     .fabric_rst_n     (fabric_rst_n),
     .core_rst_n_sync  (core_reset_n),
     .axi_rst_n        (axi_rst_n),
     .pll_reset        (pll_reset),
     .lock_seen        (lock_seen),
+    .lock_lost_event  (lock_lost_event),
     .core_running     (core_running),
     .core_reset_event (core_reset_event)
   );
@@ -212,6 +216,7 @@ module botley_mctf (
     .write_addr       (fabric_write_addr),
     .write_data       (fabric_write_data),
     .lock_seen        (lock_seen),
+    .lock_lost_event  (lock_lost_event),
     .core_running     (core_running),
     .core_reset_event (core_reset_event),
     .frame_done_toggle(frame_done_toggle),
@@ -219,6 +224,7 @@ module botley_mctf (
     .core_held        (core_held),
     .pll_code         (pll_code),
     .pll_reset_request(pll_reset_request),
+    .lock_armed       (lock_armed),
     .irq              (irq)
   );
 

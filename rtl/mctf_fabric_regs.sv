@@ -9,6 +9,7 @@ module mctf_fabric_regs (
   input  logic [31:0] write_data,
 
   input  logic        lock_seen,
+  input  logic        lock_lost_event,
   input  logic        core_running,
   input  logic        core_reset_event,
   input  logic        frame_done_toggle,
@@ -17,6 +18,7 @@ module mctf_fabric_regs (
   output logic        core_held,
   output logic [11:0] pll_code,
   output logic        pll_reset_request,
+  output logic        lock_armed,
   output logic        irq
 );
 
@@ -43,7 +45,7 @@ module mctf_fabric_regs (
   logic axi_error_seen;
   logic axi_error_last;
   logic axi_error_previous;
-  logic lock_last;
+  logic lock_stale;
 
   // core event toggles
   mctf_sync u_frame_done_sync (
@@ -66,13 +68,11 @@ module mctf_fabric_regs (
       frame_done_previous <= 1'b0;
       axi_error_last      <= 1'b0;
       axi_error_previous  <= 1'b0;
-      lock_last           <= 1'b0;
     end else begin
       frame_done_last     <= frame_done_seen;
       frame_done_previous <= frame_done_last;
       axi_error_last      <= axi_error_seen;
       axi_error_previous  <= axi_error_last;
-      lock_last           <= lock_seen;
     end
   end
 
@@ -81,7 +81,7 @@ module mctf_fabric_regs (
   assign irq_events[0] = (frame_done_last ^ frame_done_previous) & core_running;
   assign irq_events[1] = (axi_error_last ^ axi_error_previous) & core_running;
   assign irq_events[2] = core_reset_event;
-  assign irq_events[3] = lock_last & ~lock_seen & ~pll_reset_request;
+  assign irq_events[3] = lock_lost_event;
 
   // next state
   always_comb begin
@@ -93,8 +93,9 @@ module mctf_fabric_regs (
     if (write) begin
       case (write_addr)
         ADDR_PLL_CTRL: begin
-          // the code may change only while the pll is already held in reset
-          if (pll_reset_request)
+          // the code is taken only from a write that keeps the pll in reset, so it is steady
+          // for at least a cycle before the reset falls
+          if (pll_reset_request & write_data[16])
             pll_code_next = write_data[11:0];
           pll_reset_next = write_data[16];
         end
@@ -120,6 +121,19 @@ module mctf_fabric_regs (
       irq_status        <= irq_status_next;
       irq_enable        <= irq_enable_next;
       irq               <= |(irq_status & irq_enable);
+    end
+  end
+
+  // loss of lock armed while the pll is meant to be locked
+  // lock_seen can still show the lock from before a pll reset, so arming waits until it has
+  // been seen low after the reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_stale <= 1'b1;
+      lock_armed <= 1'b0;
+    end else begin
+      lock_stale <= pll_reset_request | (lock_stale & lock_seen);
+      lock_armed <= lock_seen & ~lock_stale & ~pll_reset_request & ~pll_reset_next & ~lock_lost_event;
     end
   end
 

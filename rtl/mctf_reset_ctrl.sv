@@ -6,6 +6,7 @@ module mctf_reset_ctrl (
   input  logic pll_lock,
   input  logic pll_reset_request,
   input  logic scan_mode,
+  input  logic lock_armed,
 
   output logic fabric_rst_n,
   output logic core_rst_n_sync,
@@ -13,6 +14,7 @@ module mctf_reset_ctrl (
   output logic pll_reset,
 
   output logic lock_seen,
+  output logic lock_lost_event,
   output logic core_running,
   output logic core_reset_event
 );
@@ -22,6 +24,8 @@ module mctf_reset_ctrl (
   logic [4:0] core_count;
   logic       core_state;
   logic       core_reset_caught;
+  logic       lock_lost_set_n;
+  logic       lock_lost_caught;
 
   // fabric
   mctf_reset_sync u_fabric_reset_sync (
@@ -93,6 +97,29 @@ module mctf_reset_ctrl (
     .rst_n(fabric_rst_n),
     .d    (core_reset_caught),
     .q    (core_reset_event)
+  );
+
+  // loss of lock
+  // pll_reset reaches this gate ahead of the lock that it takes away, and lock_armed falls on
+  // the edge that raises PLL_RESET, so a requested loss never sets the flop
+  assign lock_lost_set_n = pll_lock | ~lock_armed | pll_reset;
+
+  // set asynchronously, because a loss of lock can be shorter than an hclk period. its
+  // synchronized copy disarms the set and then clears the flop
+  always_ff @(posedge fabric_clk or negedge lock_lost_set_n) begin
+    if (!lock_lost_set_n)
+      lock_lost_caught <= 1'b1;
+    else if (!fabric_rst_n)
+      lock_lost_caught <= 1'b0;
+    else
+      lock_lost_caught <= lock_lost_caught & ~lock_lost_event;
+  end
+
+  mctf_sync u_lock_lost_event_sync (
+    .clk  (fabric_clk),
+    .rst_n(fabric_rst_n),
+    .d    (lock_lost_caught),
+    .q    (lock_lost_event)
   );
 
 endmodule

@@ -107,9 +107,15 @@ from = ["u_core_regs.frame_done_toggle", "u_core_regs.axi_error_toggle"]
 reason = "event toggles from the core, one change per event, far apart compared with two hclk cycles"
 
 [[crossing]]
+scheme = "other"
+from = ["u_pll.lock"]
+to = ["u_reset_ctrl.lock_lost_caught"]
+reason = "a loss of lock can be shorter than an hclk period, so it sets the flop asynchronously while lock_armed is high and the pll is not held in reset; the flop is cleared in hclk only after its synchronized copy has been seen, and is read only through u_lock_lost_event_sync"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_pll.lock"]
-reason = "the pll's asynchronous lock into PLL_STATUS and the LOCK_LOST interrupt"
+reason = "the pll's asynchronous lock into PLL_STATUS and the arming of LOCK_LOST"
 
 [[crossing]]
 scheme = "qualified"

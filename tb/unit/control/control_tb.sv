@@ -84,6 +84,8 @@ module control_tb;
   logic core_rst_n_sync;
   logic axi_rst_n;
   logic lock_seen;
+  logic lock_armed;
+  logic lock_lost_event;
   logic core_running;
   logic core_reset_event;
   logic pll_reset_request;
@@ -96,11 +98,13 @@ module control_tb;
     .pll_lock         (pll_lock),
     .pll_reset_request(pll_reset_request),
     .scan_mode        (scan_mode),
+    .lock_armed       (lock_armed),
     .fabric_rst_n     (fabric_rst_n),
     .core_rst_n_sync  (core_rst_n_sync),
     .axi_rst_n        (axi_rst_n),
     .pll_reset        (pll_reset),
     .lock_seen        (lock_seen),
+    .lock_lost_event  (lock_lost_event),
     .core_running     (core_running),
     .core_reset_event (core_reset_event)
   );
@@ -170,6 +174,7 @@ module control_tb;
     .write_addr       (fabric_write_addr),
     .write_data       (fabric_write_data),
     .lock_seen        (lock_seen),
+    .lock_lost_event  (lock_lost_event),
     .core_running     (core_running),
     .core_reset_event (core_reset_event),
     .frame_done_toggle(frame_done_toggle),
@@ -177,6 +182,7 @@ module control_tb;
     .core_held        (core_held),
     .pll_code         (pll_code),
     .pll_reset_request(pll_reset_request),
+    .lock_armed       (lock_armed),
     .irq              (irq)
   );
 
@@ -802,7 +808,7 @@ module control_tb;
     wait_core_running();
     wait_hclk(4);
     check(irq === 1'b1, "stretch: lock drop raises irq");
-    read_expect(12'h00C, 32'h4, 32'h4);
+    read_expect(12'h00C, 32'hC, 32'hC);
     write_okay(12'h00C, 32'hF);
     write_okay(12'h010, 32'h0);
     wait_hclk(2);
@@ -976,7 +982,7 @@ module control_tb;
     count_stretch(edges);
     check(edges == STRETCH_EDGES, $sformatf("lock drop: release after %0d edges", edges));
     wait_core_running();
-    read_expect(12'h00C, 32'h4, 32'h4);
+    read_expect(12'h00C, 32'hC, 32'hC);
   endtask
 
   initial begin

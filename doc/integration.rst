@@ -404,9 +404,9 @@ while PLL_RESET is already set, so a change takes three writes:
 #. Clear PLL_RESET and poll PLL_STATUS until LOCK is 1 and CORE_IN_RESET is 0.
 
 The PLL is also held in reset while the fabric is in reset and while ``scan_mode`` is high.
-``lock`` passes a two-flop synchronizer into ``hclk`` for PLL_STATUS.LOCK and the LOCK_LOST
-interrupt, and joins the core reset ahead of its synchronizer. A loss of lock that
-PLL_RESET did not request sets IRQ_STATUS.LOCK_LOST.
+``lock`` passes a two-flop synchronizer into ``hclk`` for PLL_STATUS.LOCK and joins the
+core reset ahead of its synchronizer. A loss of lock that PLL_RESET did not request sets a
+flop asynchronously, however short, and its synchronized copy sets IRQ_STATUS.LOCK_LOST.
 
 The PLL views give no lock time. The simulation model raises ``lock`` 64 ``ref_clk``
 cycles (431 ns) after reset falls, which is a model figure, so software must poll LOCK

@@ -576,9 +576,10 @@ Fabric registers (``hclk``)
      - 0x00000000
 
 PLL_CODE holds the feedback divider in [5:0] and the bandwidth in [11:6], and 0x088 gives
-x8. A write changes PLL_CODE only while PLL_RESET is already 1, and otherwise writes
-PLL_RESET alone. To change the code, software sets PLL_RESET, writes the new code with
-PLL_RESET still set, clears PLL_RESET and waits for LOCK.
+x8. A write changes PLL_CODE only when PLL_RESET is already 1 and the write keeps it at 1,
+and otherwise writes PLL_RESET alone, so the code is steady for at least one ``hclk``
+cycle before the PLL reset falls. To change the code, software sets PLL_RESET, writes the
+new code with PLL_RESET still set, clears PLL_RESET and waits for LOCK.
 
 LOCK is the PLL lock after a two-flop synchronizer. CORE_IN_RESET is 1 while the fabric
 sees the core in reset or PLL_RESET is set, and core accesses end with ERROR while it is
@@ -588,7 +589,11 @@ IRQ_STATUS bits are set by events and cleared by writing 1. FRAME_DONE is set at
 publication of grain results. AXI_ERROR is set by the first read error after a core
 reset. CORE_RESET is set by every core reset, whatever its cause and length, and is held
 set while the core is in reset, so a write of 1 clears it only once CORE_IN_RESET reads 0.
-LOCK_LOST is set by every loss of lock that PLL_RESET did not request, however short.
+LOCK_LOST is set by every loss of lock that PLL_RESET did not request, however short. The
+loss sets a flop asynchronously, whose copy passes a two-flop synchronizer into ``hclk``,
+so LOCK_LOST is set within three ``hclk`` cycles of the start of the loss. A loss counts
+from the first ``hclk`` edge after LOCK reads 1 following the release of PLL_RESET or of
+the fabric reset, and never while PLL_RESET is 1.
 FRAME_DONE and AXI_ERROR come from the core as toggles through two-flop synchronizers, and
 events that arrive while the fabric sees the core in reset are dropped. ``irq`` is the
 registered OR of IRQ_STATUS and IRQ_ENABLE, so it follows a change one ``hclk`` cycle
@@ -796,8 +801,8 @@ port in the same cycle, or states that their order is free.
    * - A write that sets PLL_RESET followed at once by a core access
      - The core access ends with ERROR without waiting for the core. The bus is stalled
        while a core access waits, so no fabric write can arrive during the wait.
-   * - A write of a new PLL_CODE while PLL_RESET is 0
-     - Only PLL_RESET is written and the running code is kept.
+   * - A write of a new PLL_CODE while PLL_RESET is 0, or one that clears PLL_RESET
+     - Only PLL_RESET is written and the code is kept.
    * - A core reset during a core or grain access
      - The access ends with ERROR. A core reset that begins in the last three ``hclk``
        cycles of an access, after the register access, may let it end OKAY, and a read

@@ -728,9 +728,12 @@ The clock mux sits just outside the halo and is the only load on ``clk_out``.
 
 The code and the PLL reset come from PLL_CTRL in ``hclk``. The PLL is held in reset while
 PLL_RESET is set, while ``scan_mode`` is 1 and while the fabric is in reset, so shifting
-the register never reaches a running PLL. The code can be written only while PLL_RESET is
-already set. ``lock`` passes a two-flop synchronizer into ``hclk`` for PLL_STATUS and the
-LOCK_LOST interrupt, and it joins the core reset ahead of the core reset synchronizer.
+the register never reaches a running PLL. The code is taken only from a write that finds
+PLL_RESET set and keeps it set, so it is steady before the reset falls. ``lock`` passes a
+two-flop synchronizer into ``hclk`` for PLL_STATUS, and it joins the core reset ahead of
+the core reset synchronizer. While the PLL is meant to be locked, a loss of lock sets a
+flop asynchronously, and its synchronized copy sets IRQ_STATUS.LOCK_LOST, so a loss
+shorter than an ``hclk`` period is not missed.
 The views written for the PLL are listed in the Botley-MCTF integration notes
 (section PLL views).
 

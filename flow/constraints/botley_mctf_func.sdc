@@ -106,7 +106,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [ge
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
-# the pll lock output is asynchronous and feeds a synchronizer in each domain and the core's
-# reset; its Liberty arc starts at ref_clk, so the bound runs through the pin
+# the pll lock output is asynchronous and feeds a synchronizer in each domain, the core's
+# reset and the set of the LOCK_LOST flop; its Liberty arc starts at ref_clk, so the bound
+# runs through the pin
 set_max_delay -ignore_clock_latency $core_period -through [get_pins u_pll/lock]
 set_false_path -hold -through [get_pins u_pll/lock]
+
+# the pll takes its code at the first ref_clk edge after its reset falls, and PLL_CTRL moves
+# the code at least one hclk cycle ahead of the reset, so the code is bounded to that cycle
+set_max_delay -ignore_clock_latency $fabric_period -to [get_pins {u_pll/code[*]}]

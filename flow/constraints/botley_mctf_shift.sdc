@@ -73,8 +73,9 @@ set_max_delay -ignore_clock_latency $scan_period -from $reset_ports
 # no hold check on an asynchronous input
 set_false_path -hold -from $reset_ports
 
-# the pll lock output is asynchronous and feeds a synchronizer in each domain and the core's
-# reset; its Liberty arc starts at ref_clk, so the bound runs through the pin
+# the pll lock output is asynchronous and feeds a synchronizer in each domain, the core's
+# reset and the set of the LOCK_LOST flop; its Liberty arc starts at ref_clk, so the bound
+# runs through the pin
 set_max_delay -ignore_clock_latency $scan_period -through [get_pins u_pll/lock]
 set_false_path -hold -through [get_pins u_pll/lock]
 

@@ -116,7 +116,8 @@ in place of the PLL.
    * - Verilog
      - A black box for synthesis, and a simulation model in which ``clk_out`` is
        ``ref_clk`` times ``code[5:0]`` and stops in reset, and ``lock`` rises 64
-       ``ref_clk`` cycles after reset falls and falls as soon as reset rises.
+       ``ref_clk`` cycles after reset falls and falls as soon as reset rises. A change of
+       ``code`` in the instant that reset falls stops the simulation with an error.
 
 Outline and pins
 ================

@@ -298,7 +298,7 @@ def table_writes(weights, noise):
 
 class Case:
     def __init__(self, name, summary, width, height, references, frames, order, threshold=None,
-                 pivot_min=None, tables=True, reserved=None, pivot_probe=None):
+                 pivot_min=None, tables=True, reserved=None, pivot_probe=None, paced=True):
         self.name = name
         self.summary = summary
         self.width = width
@@ -311,6 +311,7 @@ class Case:
         self.tables = tables
         self.reserved = reserved
         self.pivot_probe = pivot_probe
+        self.paced = paced
         self.expected_picks = None
         self.expected_pivot_min = None
 
@@ -449,6 +450,49 @@ def keep_case():
     case.tables = (custom_weights(), noise)
     case.expected_picks = [[0, 2], [0, 1]]
     return case
+
+
+def restart_case():
+    width, height = 64, 32
+    random = Random(67)
+    truth = ((4, -6), (-7, 3))
+    references = [scene_picture(random, width, height, shift, 3) for shift in truth]
+    frames = []
+    for _ in range(4):
+        source = scene_picture(random, width, height, (0, 0), 4)
+        frames.append((source, random_vectors(random, width, height, (4, -6, -7, 3))))
+    return Case("restart", [
+        "Four frames of two blocks (A, B, C and D) on the same references, each with its",
+        "own source noise and its own vectors, drawn over the whole clamped range with a",
+        "third near the true shift, so a frame filtered with another frame's vectors",
+        "differs in many beats. Weight and noise tables stay at their reset values, so",
+        "FRAME_SIZE, REF_STRIDE and the four bases are the whole configuration and",
+        "software can restore it after a core reset.",
+    ], width, height, references, frames, PLANE_ORDER, tables=False, paced=False)
+
+
+def strips_case(name, seed, width, height, truth):
+    random = Random(seed)
+    shifts = (truth[0:2], truth[2:4])
+    references = [scene_picture(random, width, height, shift, 3) for shift in shifts]
+    source = scene_picture(random, width, height, (0, 0), 4)
+    vectors = random_vectors(random, width, height, truth)
+    blocks = (width // 32) * (height // 32)
+    rows = "one block row" if height == 32 else f"{height // 32} block rows"
+    return Case(name, [
+        f"One frame of {blocks} blocks in {rows}, with vectors drawn over the whole",
+        "clamped range and a third near the true shift. The testbench sends it several",
+        "times with gaps in the block source and different read latencies, and times",
+        "every strip.",
+    ], width, height, references, [(source, vectors)], PLANE_ORDER)
+
+
+def strips_wide_case():
+    return strips_case("strips_wide", 71, 192, 32, (3, 5, -8, -2))
+
+
+def strips_tall_case():
+    return strips_case("strips_tall", 73, 96, 64, (-6, 2, 5, 7))
 
 
 def limit_residuals():
@@ -629,7 +673,10 @@ def describe(case, stride, bases, blocks, vectors, instance, reads, sizes):
               "Memory words outside the planes, and unused slots of a row's last word, hold",
               f"0x{POISON:016X}.",
               ""]
-    if frames > 1:
+    if frames > 1 and not case.paced:
+        lines += ["The testbench sends the frames back to back and checks only the denoised",
+                  "stream. grain.hex assumes that each frame is published before the next ends.", ""]
+    elif frames > 1:
         lines += ["The testbench must hold back the first block beat of every later frame until the",
                   "previous frame's results are published (IRQ_STATUS.FRAME_DONE), because the",
                   "model's pick rule assumes it.", ""]
@@ -672,7 +719,8 @@ def write_case(case, output_folder):
     return sum(len(text) for text in contents.values())
 
 
-CASES = (workload_case, edges_case, grain_case, onebin_case, keep_case, limit_case)
+CASES = (workload_case, edges_case, grain_case, onebin_case, keep_case, limit_case, restart_case,
+         strips_wide_case, strips_tall_case)
 
 
 def main():

@@ -778,6 +778,13 @@ module botley_mctf_tb;
     check_grain_registers();
   endtask
 
+  // the three grain cases in turn, each from power-up
+  task automatic test_grain_cases();
+    test_grain("grain");
+    test_grain("onebin");
+    test_grain("keep");
+  endtask
+
   // word size only, unmapped addresses read 0, read-only registers ignore writes
   task automatic check_bus_rules();
     ahb_result_t result;
@@ -1094,6 +1101,12 @@ module botley_mctf_tb;
     end
   end
 
+  // an hclk edge inside the lock drop would let the synchronizer see it
+  bit lock_drop_sampled = 0;
+  always @(posedge hclk)
+    if (lock_drop_known)
+      lock_drop_sampled = 1;
+
   task automatic test_lock_drop();
     load_case("edges");
     if (lock_drop_ns < 0.0) begin
@@ -1104,6 +1117,9 @@ module botley_mctf_tb;
     write_config();
     write_expect(ADDR_IRQ_ENABLE, (32'h1 << IRQ_CORE_RESET) | (32'h1 << IRQ_LOCK_LOST), RESPONSE_OKAY);
     u_memory.latency = 200;
+    read_expect(ADDR_PLL_CTRL, PLL_CODE_X8, 32'h0001_0FFF, "PLL_CTRL before the drop");
+    read_expect(ADDR_PLL_STATUS, 32'h1, 32'h3, "PLL_STATUS before the drop");
+    read_expect(ADDR_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS before the drop");
     if ($realtime >= lock_drop_ns)
       fail("lock drop before the traffic started");
 
@@ -1115,29 +1131,50 @@ module botley_mctf_tb;
       if ($realtime < lock_drop_ns)
         wait_frame(frame_timeout(frame_blocks));
     end
+    if (u_block.accepted == 0 || u_denoised.done())
+      fail($sformatf("lock drop outside the traffic (%0d block beats taken, dn beat %0d)", u_block.accepted,
+                     u_denoised.next_index));
     keep_remainder(300);
     note($sformatf("lock dropped at dn beat %0d, %0d bursts outstanding", u_denoised.received, u_axi_checker.outstanding));
     #(lock_drop_width_ps / 1000.0);
+    if (lock_drop_sampled)
+      note("an hclk edge fell inside the lock drop");
+    if (lock_drop_sampled && lock_drop_width_ps < 1000.0 * hclk_period)
+      fail("an hclk edge fell inside a drop shorter than an hclk period, so the run does not test a drop that no edge samples");
     wait_irq(5.0, "CORE_RESET after a lock drop");
     access_after_core_reset(ADDR_REF_STRIDE, 32'h0000_2800, 5.0);
     read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, "CORE_RESET after a lock drop");
-    // the lock synchronizer can miss a drop shorter than two hclk cycles, so LOCK_LOST is only checked for longer ones
-    if (lock_drop_width_ps >= 2.0 * hclk_period * 1000.0)
-      read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_LOCK_LOST, 32'h1 << IRQ_LOCK_LOST, "LOCK_LOST after a lock drop");
+    read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_LOCK_LOST, 32'h1 << IRQ_LOCK_LOST, "LOCK_LOST after a lock drop");
     read_expect(ADDR_FRAME_SIZE, core_reset_value(ADDR_FRAME_SIZE), 32'hFFFF_FFFF, "FRAME_SIZE after a lock drop");
     write_expect(ADDR_IRQ_STATUS, 32'hF, RESPONSE_OKAY);
     wait_sources();
     write_config();
     start_frame(0, frame_blocks);
     wait_frame(frame_timeout(frame_blocks));
+
+    // a loss that PLL_RESET requests
+    note("PLL_RESET set and cleared");
+    write_expect(ADDR_PLL_CTRL, PLL_RESET_BIT | PLL_CODE_X8, RESPONSE_OKAY);
+    #1.0;
+    pll_reset_known = 1'b1;
+    hclk_cycles(8);
+    write_expect(ADDR_PLL_CTRL, PLL_CODE_X8, RESPONSE_OKAY);
+    pll_reset_known = 1'b0;
+    wait_core_ready(5.0);
+    read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, (32'h1 << IRQ_CORE_RESET) | (32'h1 << IRQ_LOCK_LOST),
+                "CORE_RESET without LOCK_LOST after PLL_RESET");
   endtask
 
   // PLL reset and a new code, then scan mode in and out
   task automatic test_pll_program();
     int write_tag;
     int read_tag;
+    int code_tag;
+    int release_tag;
     ahb_result_t written;
     ahb_result_t read;
+    ahb_result_t code_written;
+    ahb_result_t release_written;
     logic [31:0] status;
     load_case("edges");
     power_up();
@@ -1183,10 +1220,11 @@ module botley_mctf_tb;
 
     // back to 8
     note("PLL code for x8");
-    write_expect(ADDR_PLL_CTRL, PLL_RESET_BIT | PLL_CODE_X8, RESPONSE_OKAY);
+    write_expect(ADDR_PLL_CTRL, PLL_RESET_BIT | 32'h0000_0087, RESPONSE_OKAY);
     #1.0;
     pll_reset_known = 1'b1;
     hclk_cycles(4);
+    write_expect(ADDR_PLL_CTRL, PLL_RESET_BIT | PLL_CODE_X8, RESPONSE_OKAY);
     write_expect(ADDR_PLL_CTRL, PLL_CODE_X8, RESPONSE_OKAY);
     pll_reset_known = 1'b0;
     wait_core_ready(5.0);
@@ -1212,6 +1250,189 @@ module botley_mctf_tb;
     write_config();
     start_frame(0, frame_blocks);
     wait_frame(frame_timeout(frame_blocks));
+    read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, "CORE_RESET after scan mode");
+    write_expect(ADDR_IRQ_STATUS, 32'hF, RESPONSE_OKAY);
+
+    // the PLL model stops the run if its code changes as its reset falls
+    note("PLL_RESET, then one write of a new code with PLL_RESET clear");
+    write_expect(ADDR_PLL_CTRL, PLL_RESET_BIT | PLL_CODE_X8, RESPONSE_OKAY);
+    #1.0;
+    pll_reset_known = 1'b1;
+    hclk_cycles(8);
+    write_expect(ADDR_PLL_CTRL, 32'h0000_008C, RESPONSE_OKAY);
+    pll_reset_known = 1'b0;
+    release_pll(32'h0000_008C, "one write");
+
+    // the code write and the release back to back, the closest that software can place them
+    note("PLL_RESET, the code for x8, then PLL_RESET clear in the next cycle");
+    write_expect(ADDR_PLL_CTRL, PLL_RESET_BIT | 32'h0000_008C, RESPONSE_OKAY);
+    #1.0;
+    pll_reset_known = 1'b1;
+    hclk_cycles(8);
+    u_ahb.post(1'b1, ADDR_PLL_CTRL, PLL_RESET_BIT | PLL_CODE_X8, 3'd2, code_tag);
+    u_ahb.post(1'b1, ADDR_PLL_CTRL, PLL_CODE_X8, 3'd2, release_tag);
+    u_ahb.collect(code_tag, code_written);
+    u_ahb.collect(release_tag, release_written);
+    if (code_written.response != RESPONSE_OKAY || release_written.response != RESPONSE_OKAY)
+      fail($sformatf("PLL_CTRL writes back to back: %s, %s", code_written.response.name(),
+                     release_written.response.name()));
+    pll_reset_known = 1'b0;
+    release_pll(PLL_CODE_X8, "two writes");
+  endtask
+
+  // after a release of the PLL reset: the period of clk_core_out must follow the code that PLL_CTRL reads
+  task automatic release_pll(input logic [31:0] code, input string what);
+    logic [31:0] control;
+    int multiplier;
+    wait_core_ready(5.0);
+    read_value(ADDR_PLL_CTRL, control);
+    multiplier = int'(control[5:0]);
+    note($sformatf("%s: PLL_CTRL %08h", what, control));
+    if (control[16])
+      fail($sformatf("%s: PLL_RESET still set", what));
+    if (control[11:0] != code[11:0] && control[11:0] != PLL_CODE_X8[11:0])
+      fail($sformatf("%s: PLL_CODE %03h is neither the code written nor the previous one", what, control[11:0]));
+    if (multiplier == 0)
+      fail($sformatf("%s: divider 0", what));
+    else
+      measure_core_period(ref_period / real'(multiplier), $sformatf("%s, divider %0d", what, multiplier));
+    read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, (32'h1 << IRQ_CORE_RESET) | (32'h1 << IRQ_LOCK_LOST),
+                $sformatf("%s: CORE_RESET without LOCK_LOST", what));
+    write_expect(ADDR_IRQ_STATUS, 32'hF, RESPONSE_OKAY);
+    write_config();
+    start_frame(0, 2);
+    wait_frame(frame_timeout(2));
+  endtask
+
+  // core reset in the cycle in which B's mv_sof is taken, or with the last beat of A's block 0 at the latest
+  task automatic test_restart();
+    int starts;
+    bit vector_first;
+    string moment;
+    longint start;
+    load_case("restart");
+    if (frames < 4) begin
+      fail($sformatf("case %s has %0d frames, 4 needed", case_name, frames));
+      return;
+    end
+    power_up();
+    write_config();
+    u_memory.latency = 200;
+    u_denoised.expect_beats(0, 4 * frame_beats);
+    u_block.start(0, 4 * frame_beats);
+    u_vector.start(0, 4 * frame_vectors);
+
+    starts = 0;
+    vector_first = 0;
+    start = core_cycle;
+    forever begin
+      @(posedge clk_core_out);
+      if (mv_valid && mv_ready && mv_sof)
+        starts++;
+      if (starts == 2) begin
+        vector_first = 1;
+        break;
+      end
+      if (blk_valid && blk_ready && u_block.current_index == BEATS_PER_BLOCK - 1)
+        break;
+      if (core_cycle - start > 20000)
+        fatal("neither frame B's mv_sof nor the end of frame A's block 0 taken");
+    end
+    #0.2;
+    moment = "frame A's block 0 ends";
+    if (vector_first)
+      moment = "frame B's mv_sof is taken";
+    note($sformatf("core reset as %s, %0d block beats and %0d vector beats taken, dn beat %0d", moment,
+                   u_block.accepted, u_vector.accepted, u_denoised.next_index));
+    u_denoised.expect_beats(frame_beats, 4 * frame_beats);
+    pulse_core_reset(20.0);
+
+    // the sources go on; software restores the configuration
+    wait_core_ready(5.0);
+    read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, "CORE_RESET");
+    write_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, RESPONSE_OKAY);
+    write_config();
+    wait_frame(frame_timeout(3 * frame_blocks));
+    wait_sources();
+  endtask
+
+  // gaps of the block source by position in the strip, off while the body figure is negative
+  int strip_gap_body = -1;
+  int strip_gap_tail = 0;
+  int strip_tail_beats = 0;
+
+  always @(posedge clk_core_out)
+    if (strip_gap_body >= 0)
+      u_block.gap_percent = (u_block.next_index % BEATS_PER_STRIP >= BEATS_PER_STRIP - strip_tail_beats)
+                            ? strip_gap_tail : strip_gap_body;
+
+  // strip latency with gaps in the block source, over several frames, sizes and read latencies
+  task automatic test_strip_latency();
+    string names [2];
+    string source;
+    string worst_where;
+    int rounds;
+    int strips;
+    int over;
+    longint latency;
+    longint worst;
+    longint frame_worst;
+    names = '{"strips_wide", "strips_tall"};
+    rounds = 12;
+    void'($value$plusargs("frames=%d", rounds));
+    watchdog_us = watchdog_us + 20.0 * real'(rounds);
+    over = 0;
+    worst = 0;
+    worst_where = "";
+    for (int round = 0; round < rounds; round++) begin
+      load_case(names[round % 2]);
+      if (round == 0)
+        power_up();
+      write_config();
+      u_memory.latency = 20 + int'(random_below(random_state, 301));
+
+      // every other pair of frames: a steady source that falters over the last beats of each strip
+      strip_gap_body = 5 + int'(random_below(random_state, 46));
+      strip_gap_tail = strip_gap_body;
+      strip_tail_beats = 0;
+      if (round % 4 >= 2) begin
+        strip_gap_body = 5 + int'(random_below(random_state, 11));
+        strip_gap_tail = 40 + int'(random_below(random_state, 11));
+        strip_tail_beats = 8 + int'(random_below(random_state, 25));
+      end
+      source = $sformatf("gaps %0d%%, read latency %0d", strip_gap_body, u_memory.latency);
+      if (strip_tail_beats > 0)
+        source = $sformatf("gaps %0d%%, %0d%% over the last %0d beats of a strip, read latency %0d", strip_gap_body,
+                           strip_gap_tail, strip_tail_beats, u_memory.latency);
+      start_frame(0, frame_blocks);
+      wait_frame(frame_timeout(frame_blocks));
+      wait_drained();
+      strip_gap_body = -1;
+      u_block.gap_percent = 0;
+
+      // no strip is left out: the block ingress takes a beat only once its prediction is on the way, so every
+      // reference that a strip reads has been fetched by the handshake of its last beat
+      strips = frame_blocks * BEATS_PER_BLOCK / BEATS_PER_STRIP;
+      frame_worst = 0;
+      for (int s = 0; s < strips; s++) begin
+        latency = u_denoised.accept_cycle[s * BEATS_PER_STRIP]
+                  - u_block.accept_cycle[s * BEATS_PER_STRIP + BEATS_PER_STRIP - 1];
+        if (latency > frame_worst)
+          frame_worst = latency;
+        if (latency > worst) begin
+          worst = latency;
+          worst_where = $sformatf("frame %0d strip %0d (%s, %s)", round, s, case_name, source);
+        end
+        if (latency > 18) begin
+          over++;
+          fail($sformatf("frame %0d (%s, %s): strip %0d leaves %0d cycles after its last input beat", round, case_name,
+                         source, s, latency));
+        end
+      end
+      note($sformatf("frame %0d (%s, %s): %0d cycles at most", round, case_name, source, frame_worst));
+    end
+    $display("strip latency %0d cycles at most, at %s; %0d strips over 18", worst, worst_where, over);
+    $display("FIGURE strip_latency_with_gaps_cycles %0d", worst);
   endtask
 
   initial begin
@@ -1241,6 +1462,9 @@ module botley_mctf_tb;
       "reset_phases": test_reset_phases();
       "lock_drop": test_lock_drop();
       "pll_program": test_pll_program();
+      "grain_cases": test_grain_cases();
+      "restart": test_restart();
+      "strip_latency": test_strip_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_and_finish();

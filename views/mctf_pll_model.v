@@ -58,6 +58,27 @@ module mctf_pll (
       $display("mctf_pll: code changed to %h while running at %0t", code, $realtime);
   end
 
+  // a code that changes as reset falls reaches the divider in a race with the release
+  realtime code_time;
+  realtime release_time;
+
+  initial begin
+    code_time    = -1.0;
+    release_time = -1.0;
+  end
+
+  always @(code) begin
+    code_time = $realtime;
+    if (code_time > 0.0 && code_time == release_time)
+      $error("mctf_pll: code changed to %h as reset fell at %0t", code, $realtime);
+  end
+
+  always @(negedge reset) begin
+    release_time = $realtime;
+    if (release_time > 0.0 && code_time == release_time)
+      $error("mctf_pll: reset fell as the code changed to %h at %0t", code, $realtime);
+  end
+
   always @(posedge ref_clk) begin
     if (ref_last >= 0.0)
       ref_period = $realtime - ref_last;

@@ -332,7 +332,10 @@ module botley_mctf (
   mctf_filter_path u_filter (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .sys_rst_n      (axi_rst_n),
     .scan_en        (scan_en),
+    .frame_width    (frame_width),
+    .frame_height   (frame_height),
     .weight_table   (weight_table),
     .noise_inv_table(noise_inv_table),
     .blk_data       (blk_data),

@@ -1,10 +1,13 @@
 module mctf_blk_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sys_rst_n,
   input  logic [31:0] blk_data,
   input  logic        blk_valid,
   output logic        blk_ready,
   input  logic        pred_arrival,
+  input  logic [1:0]  vector_frames,
+  output logic [1:0]  block_frames,
   output logic        src_valid,
   output logic [23:0] src_data,
   input  logic        src_take,
@@ -17,10 +20,16 @@ module mctf_blk_ingress (
   logic              beat_valid;
   logic              ready_seen;
   logic              accepted;
+  logic              start_seen;
   logic              keep;
   logic              discard;
   logic              discard_next;
-  logic              start_held;
+  logic              skip;
+  logic              start_due;
+  logic              start_due_next;
+  logic [1:0]        block_frames_next;
+  logic [1:0]        lead;
+  logic [1:0]        lead_next;
   logic signed [3:0] surplus;
   logic signed [3:0] surplus_next;
 
@@ -45,22 +54,32 @@ module mctf_blk_ingress (
     end
   end
 
-  // a start-of-frame beat starts the reference fetch on arrival, before it is accepted,
-  // because the fetch of the first window is what lets it be accepted
-  assign frame_start = beat_valid & beat_data[20] & !start_held;
+  assign accepted = beat_valid & ready_seen;
+  assign start_seen = accepted & beat_data[20];
+
+  // frame starts taken, kept or dropped, modulo 4. only the system reset clears the count,
+  // so that after a core reset both ingresses restart on the first frame neither had begun
+  assign block_frames_next = block_frames + 2'(start_seen);
+  assign lead = block_frames - vector_frames;
+  assign lead_next = block_frames_next - vector_frames;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_held <= 1'b0;
+    if (!sys_rst_n) begin
+      block_frames <= 2'd0;
     end else begin
-      start_held <= beat_valid & beat_data[20];
+      block_frames <= block_frames_next;
     end
   end
 
-  // drop beats until the first start of frame
-  assign accepted = beat_valid & ready_seen;
-  assign keep = accepted & (!discard | beat_data[20]);
-  assign discard_next = discard & !(accepted & beat_data[20]);
+  // after a core reset, drop beats up to a start of frame, and drop one start more if the
+  // vector ingress had begun a frame that this ingress had not
+  assign keep = accepted & (!discard | (beat_data[20] & !skip));
+  assign discard_next = discard & !(start_seen & !skip);
+
+  // the start of a frame is taken once the frame before has ended, without waiting for its
+  // prediction, and starts the reference fetch. the vector ingress waits for it
+  assign frame_start = keep & beat_data[20];
+  assign start_due_next = (start_due | (keep & beat_data[21])) & !frame_start;
 
   // skid fifo with bypass
   assign src_valid = (count != 3'd0) | keep;
@@ -82,6 +101,8 @@ module mctf_blk_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard       <= 1'b1;
+      skip          <= (lead == 2'd3);
+      start_due     <= 1'b0;
       surplus       <= 4'sd0;
       blk_ready     <= 1'b0;
       count         <= 3'd0;
@@ -89,8 +110,15 @@ module mctf_blk_ingress (
       write_pointer <= 2'd0;
     end else begin
       discard       <= discard_next;
+      skip          <= skip & !start_seen;
+      start_due     <= start_due_next;
       surplus       <= surplus_next;
-      blk_ready     <= discard_next | (surplus_next > $signed({3'b000, blk_ready}));
+      // while dropping, nothing is taken once this ingress is a frame ahead
+      if (discard_next) begin
+        blk_ready <= (lead_next != 2'd1);
+      end else begin
+        blk_ready <= (surplus_next > $signed({3'b000, blk_ready})) | (start_due_next & !blk_ready);
+      end
       count         <= count + 3'(push) - 3'(pop);
       read_pointer  <= read_pointer + 2'(pop);
       write_pointer <= write_pointer + 2'(push);

@@ -1,7 +1,10 @@
 module mctf_filter_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sys_rst_n,
   input  logic         scan_en,
+  input  logic [12:0]  frame_width,
+  input  logic [12:0]  frame_height,
   input  logic [447:0] weight_table,
   input  logic [575:0] noise_inv_table,
   input  logic [31:0]  blk_data,
@@ -34,6 +37,8 @@ module mctf_filter_path (
   localparam int EGRESS_DEPTH = 8;
 
   logic        pred_arrival;
+  logic [1:0]  block_frames;
+  logic [1:0]  vector_frames;
   logic        src_valid;
   logic [23:0] src_data;
   logic        src_take;
@@ -52,29 +57,37 @@ module mctf_filter_path (
   logic [3:0]  sample_flags;
 
   mctf_blk_ingress u_blk_ingress (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .blk_data    (blk_data),
-    .blk_valid   (blk_valid),
-    .blk_ready   (blk_ready),
-    .pred_arrival(pred_arrival),
-    .src_valid   (src_valid),
-    .src_data    (src_data),
-    .src_take    (src_take),
-    .frame_start (frame_start)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sys_rst_n    (sys_rst_n),
+    .blk_data     (blk_data),
+    .blk_valid    (blk_valid),
+    .blk_ready    (blk_ready),
+    .pred_arrival (pred_arrival),
+    .vector_frames(vector_frames),
+    .block_frames (block_frames),
+    .src_valid    (src_valid),
+    .src_data     (src_data),
+    .src_take     (src_take),
+    .frame_start  (frame_start)
   );
 
   mctf_mv_ingress u_mv_ingress (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .mv_data     (mv_data),
-    .mv_sof      (mv_sof),
-    .mv_valid    (mv_valid),
-    .mv_ready    (mv_ready),
-    .clamp_events(clamp_events),
-    .mvq_valid   (mvq_valid),
-    .mvq_ready   (mvq_ready),
-    .mvq_data    (mvq_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sys_rst_n    (sys_rst_n),
+    .frame_width  (frame_width),
+    .frame_height (frame_height),
+    .mv_data      (mv_data),
+    .mv_sof       (mv_sof),
+    .mv_valid     (mv_valid),
+    .mv_ready     (mv_ready),
+    .clamp_events (clamp_events),
+    .block_frames (block_frames),
+    .vector_frames(vector_frames),
+    .mvq_valid    (mvq_valid),
+    .mvq_ready    (mvq_ready),
+    .mvq_data     (mvq_data)
   );
 
   mctf_strip_buffers u_strip_buffers (

@@ -1,11 +1,16 @@
 module mctf_mv_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sys_rst_n,
+  input  logic [12:0] frame_width,
+  input  logic [12:0] frame_height,
   input  logic [31:0] mv_data,
   input  logic        mv_sof,
   input  logic        mv_valid,
   output logic        mv_ready,
   output logic [2:0]  clamp_events,
+  input  logic [1:0]  block_frames,
+  output logic [1:0]  vector_frames,
   output logic        mvq_valid,
   input  logic        mvq_ready,
   output logic [31:0] mvq_data
@@ -18,8 +23,27 @@ module mctf_mv_ingress (
   logic        beat_valid;
   logic        ready_seen;
   logic        accepted;
+  logic        start_seen;
   logic        keep;
   logic        discard;
+  logic        discard_next;
+  logic        skip;
+  logic [1:0]  vector_frames_next;
+  logic [1:0]  lead;
+  logic [1:0]  lead_next;
+
+  logic [3:0]  vector_index;
+  logic [6:0]  block_column;
+  logic [6:0]  block_row;
+  logic        frame_full;
+  logic [3:0]  vector_index_next;
+  logic [6:0]  block_column_next;
+  logic [6:0]  block_row_next;
+  logic        frame_full_next;
+  logic        last_column;
+  logic        last_row;
+  logic        last_due_next;
+  logic        frame_end_next;
 
   logic [6:0]  clamped [4];
   logic [3:0]  clamp_hit;
@@ -49,9 +73,51 @@ module mctf_mv_ingress (
     end
   end
 
-  // drop vectors until the first of a frame
   assign accepted = beat_valid & ready_seen;
-  assign keep = accepted & (!discard | beat_sof);
+  assign start_seen = accepted & beat_sof;
+
+  // frame starts taken, kept or dropped, modulo 4, cleared only by the system reset
+  assign vector_frames_next = vector_frames + 2'(start_seen);
+  assign lead = vector_frames - block_frames;
+  assign lead_next = vector_frames_next - block_frames;
+
+  always_ff @(posedge clk) begin
+    if (!sys_rst_n) begin
+      vector_frames <= 2'd0;
+    end else begin
+      vector_frames <= vector_frames_next;
+    end
+  end
+
+  // after a core reset, drop vectors up to the first of a frame, and drop one frame more if
+  // the block ingress had begun a frame that this ingress had not
+  assign keep = accepted & (!discard | (beat_sof & !skip));
+  assign discard_next = discard & !(start_seen & !skip);
+
+  // position of the next kept beat, to stop at the end of the frame
+  assign last_column = ({1'b0, block_column} + 8'd1) == frame_width[12:5];
+  assign last_row = ({1'b0, block_row} + 8'd1) == frame_height[12:5];
+
+  always_comb begin
+    vector_index_next = vector_index;
+    block_column_next = block_column;
+    block_row_next    = block_row;
+    frame_full_next   = frame_full;
+    if (keep) begin
+      vector_index_next = vector_index + 4'd1;
+      frame_full_next   = (vector_index == 4'd15) & last_column & last_row;
+      if (vector_index == 4'd15) begin
+        block_column_next = last_column ? 7'd0 : block_column + 7'd1;
+        if (last_column) begin
+          block_row_next = last_row ? 7'd0 : block_row + 7'd1;
+        end
+      end
+    end
+  end
+
+  // block column and row never change in a cycle that leaves the index at 15
+  assign last_due_next = (vector_index_next == 4'd15) & last_column & last_row;
+  assign frame_end_next = frame_full_next | (last_due_next & mv_ready);
 
   // clamp, horizontal to 55 and vertical to 59 quarter-pel
   always_comb begin
@@ -84,18 +150,32 @@ module mctf_mv_ingress (
     end
   end
 
-  // the beat that may arrive behind a ready cycle is counted in advance
+  // the beat that may arrive behind a ready cycle is counted in advance. the next frame's
+  // first beat is taken only after the block ingress has taken that frame's start, and
+  // nothing is taken while this ingress is a frame ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard       <= 1'b1;
+      skip          <= (lead == 2'd3);
+      vector_index  <= 4'd0;
+      block_column  <= 7'd0;
+      block_row     <= 7'd0;
+      frame_full    <= 1'b0;
       mv_ready      <= 1'b0;
       clamp_events  <= 3'd0;
       count         <= 6'd0;
       read_pointer  <= 5'd0;
       write_pointer <= 5'd0;
     end else begin
-      discard       <= discard & !(accepted & beat_sof);
-      mv_ready      <= (count_next + 6'(mv_ready)) < 6'(DEPTH);
+      discard       <= discard_next;
+      skip          <= skip & !start_seen;
+      vector_index  <= vector_index_next;
+      block_column  <= block_column_next;
+      block_row     <= block_row_next;
+      frame_full    <= frame_full_next;
+      mv_ready      <= ((count_next + 6'(mv_ready)) < 6'(DEPTH))
+                     & (lead_next != 2'd1)
+                     & (discard_next | (lead_next == 2'd3) | !frame_end_next);
       clamp_events  <= keep ? clamp_total : 3'd0;
       count         <= count_next;
       read_pointer  <= read_pointer + 5'(pop);

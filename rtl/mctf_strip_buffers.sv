@@ -27,6 +27,8 @@ module mctf_strip_buffers (
   logic [1:0]  pred_write_pointer;
   logic [2:0]  pred_count;
   logic [2:0]  pred_count_next;
+  logic [7:0]  next_arrival;
+  logic        last_held;
   logic        pair_write;
   logic [1:0]  full;
   logic        write_last;
@@ -38,6 +40,13 @@ module mctf_strip_buffers (
   // prediction fifo
   assign pred_arrival = pred_valid & pred_ready;
   assign pred_count_next = pred_count + 3'(pred_arrival) - 3'(pair_write);
+
+  // the last prediction of a strip is held while more than 3 words of the strip before are
+  // unread, so the filter reads the last of them at most 4 cycles after the prediction arrives.
+  // the last input beat follows its prediction by 2 cycles or more, so the strip is read at
+  // most 3 cycles later than on its own 15-cycle path, which gives the 18 cycles
+  assign next_arrival = write_address + 8'(pred_count) + 8'(pred_arrival);
+  assign last_held = (next_arrival == 8'd255) & full[!write_buffer] & (read_address < 8'd253);
 
   always_ff @(posedge clk) begin
     if (pred_arrival) begin
@@ -69,7 +78,7 @@ module mctf_strip_buffers (
       read_address       <= 8'd0;
       read_pending       <= 1'b0;
     end else begin
-      pred_ready         <= pred_count_next < 3'(PRED_DEPTH);
+      pred_ready         <= (pred_count_next < 3'(PRED_DEPTH)) & !last_held;
       pred_count         <= pred_count_next;
       pred_read_pointer  <= pred_read_pointer + 2'(pair_write);
       pred_write_pointer <= pred_write_pointer + 2'(pred_arrival);

@@ -235,10 +235,12 @@ Second reading
      - Vectors after a reset. After a core reset in mid-frame the block ingress finds the
        next frame by its SOF flag, but the vector stream carries no frame marker, so
        vectors are paired with the wrong 8x8s from then on.
-     - Input port ``mv_sof`` on the first vector of a frame. After every core reset the
-       block ingress discards beats up to SOF and the vector ingress up to ``mv_sof``.
+     - Input port ``mv_sof`` on the first vector of a frame. Each ingress counts the frame
+       starts it takes, and after every core reset both discard up to the start of the
+       first frame that had begun on neither stream.
      - ``core_reset``, ``fabric_reset``, ``lock_drop``, ``reset_phases`` (the rest of the
-       interrupted frame is sent and must be dropped, then a frame against the model)
+       interrupted frame is sent and must be dropped, then a frame against the model),
+       ``restart`` (a reset as the vector ingress takes the next frame's first vector)
      - Fixed in both ingresses
    * - S5
      - moderate

@@ -386,7 +386,7 @@ The start-up order is:
 
 ``core_rst_n`` may be pulsed alone at any time. The AXI port then drains the bursts still
 outstanding, the stream sources may continue the interrupted frame, and the block resumes
-at the next start of frame. The sources must not start the next frame before software has
+at the start of the first frame that had begun on neither stream. The sources must not start the next frame before software has
 written the core registers again, because a frame started earlier is processed with their
 reset values. A loss of lock resets the core in the same way and has no minimum length.
 While the core is in reset ``blk_ready``, ``mv_ready`` and ``dn_valid`` are low, and after

@@ -457,10 +457,22 @@ clamps horizontal components to [-55, 55] and vertical components to [-59, 59], 
 what its reference window can serve without stalling, and adds the number of clamped
 components of each beat to CLAMP_COUNT.
 
-After every core reset the block stream is discarded up to the first beat with SOF, and
-the vector stream up to the first beat with ``mv_sof``. The source may therefore continue
-the interrupted frame after a core reset, and the block starts again at the next frame.
-The source must not start the next frame before software has written the core registers
+The block takes the SOF beat of a frame as soon as it has taken the EOF beat of the frame
+before, and the reference fetch of the frame starts with it. Every other block beat waits
+for its pixel's prediction. After the last vector beat of a frame, counted from
+FRAME_SIZE, ``mv_ready`` stays low until the SOF beat of the next frame has been taken, so
+the next ``mv_sof`` beat is taken 3 cycles after that SOF beat at the earliest.
+``blk_ready`` may stay low before the last beat of a strip until at most 3 pixels of the
+strip before remain to be filtered, so while ``dn_ready`` is high the first denoised beat
+of every strip leaves within 18 cycles of the accepting handshake of its last input beat.
+
+The block counts the start beats taken on each stream (SOF and ``mv_sof``), kept or
+discarded, and only ``hresetn`` clears the counts. After every core reset each stream is
+discarded up to the start beat of the first frame that had begun on neither stream, so
+both streams restart on the same frame. A frame whose start beat had been taken on one
+stream and not on the other is lost on both. The source may therefore continue the
+interrupted frame after a core reset, and must send the start beat of every frame on both
+streams. It must not start the next frame before software has written the core registers
 again, because a frame started earlier is processed with their reset values.
 
 Reference frames
@@ -819,7 +831,8 @@ port in the same cycle, or states that their order is free.
        one. At 4K a frame lasts 19.8 million cycles, far longer than the last pick (about
        87,000 cycles) and the solver run that precede FRAME_DONE.
    * - Block or vector beats of an interrupted frame after a core reset
-     - Accepted and discarded up to the next SOF or ``mv_sof``.
+     - Accepted and discarded up to the start beat of the first frame that had begun on
+       neither stream.
    * - Read data of bursts issued before a core reset
      - Accepted and dropped, with their responses. No new AR is issued until all have
        returned.

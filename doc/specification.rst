@@ -89,14 +89,20 @@ Each stream input goes straight into a port register, because the west ingress l
 270 ps for the first register (see Budgets). The ready outputs come from registers, and a
 small skid buffer behind each ready takes the beat that can arrive in the cycle after
 ready falls. The block ingress takes a beat only when the prediction for that pixel is on
-its way, so block input waits while references are fetched. The vector ingress clamps the
-components and adds the number of components it clamped in each kept beat to
-CLAMP_COUNT.
+its way, so block input waits while references are fetched. The SOF beat is the
+exception: it is taken as soon as the frame before has ended, and it starts the reference
+fetch. The vector ingress clamps the components and adds the number of components it
+clamped in each kept beat to CLAMP_COUNT. It counts the beats of a frame from FRAME_SIZE
+and takes the next frame's first beat only once the block ingress has taken that frame's
+SOF beat.
 
-After every core reset the block ingress discards beats until one carries the SOF flag,
-and the vector ingress discards beats until one has ``mv_sof`` high. Both streams
-therefore restart together on the first 8x8 of a frame. Discarded vectors are not
-counted in CLAMP_COUNT.
+Each ingress counts the start beats it takes, kept or discarded, modulo 4, in registers
+that only the system reset clears. After every core reset each ingress discards beats up
+to the start beat of the first frame that had begun on neither stream, so both streams
+restart together on the first 8x8 of a frame. A frame whose start beat one ingress had
+taken and the other had not is lost on both. While frames stream, that window runs from
+the block's SOF beat to the vector's ``mv_sof`` beat, 3 cycles when the vector source is
+ready. Discarded vectors are not counted in CLAMP_COUNT.
 
 Reference fetcher
 -----------------
@@ -236,6 +242,13 @@ Two 256x64 macros work as a ping-pong. Each holds one strip, 256 words of six sa
 (the source luma and chroma of a pixel with its two predictions). The ingress and the
 interpolators fill one buffer while the filter drains the other, and the filter starts on
 a strip as soon as its last word is written. Idle buffers have their clock gated.
+
+The filter drains a strip in 512 cycles and starts the next one only after that, so a
+strip that the source completes early would wait. The last prediction of a strip is
+therefore held while more than 3 words of the strip before are unread. The filter then
+reads the last of those words at most 4 cycles after the held prediction arrives, and the
+strip's last input beat follows its prediction by 2 cycles or more, so the strip's first
+read comes at most 3 cycles later than on its own 15-cycle path.
 
 Filter
 ------
@@ -657,8 +670,9 @@ Each reset alone
        grain registers hold their reset values.
    * - ``core_rst_n``
      - Resets the core domain and the partition, but not the AXI port, which drains the
-       bursts still outstanding. The ingresses discard input up to the next start of
-       frame, and the output of the interrupted frame is lost.
+       bursts still outstanding. The ingresses discard input up to the start of the first
+       frame that had begun on neither stream, and the output of the interrupted frame
+       is lost.
      - CORE_RESET set. Core accesses end with ERROR while CORE_IN_RESET is 1. Core and
        grain registers then hold their reset values, and CORE_STATUS.FETCH_BUSY is 1
        while bursts drain. Fabric registers are unchanged.

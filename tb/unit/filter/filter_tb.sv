@@ -8,6 +8,7 @@ module filter_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic [12:0]  frame_width = 13'd64;
   logic [447:0] weight_table;
   logic [575:0] noise_inv_table;
   logic [31:0]  blk_data = '0;
@@ -39,7 +40,10 @@ module filter_tb;
   mctf_filter_path dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .sys_rst_n      (rst_n),
     .scan_en        (1'b0),
+    .frame_width    (frame_width),
+    .frame_height   (13'd32),
     .weight_table   (weight_table),
     .noise_inv_table(noise_inv_table),
     .blk_data       (blk_data),
@@ -215,6 +219,7 @@ module filter_tb;
     expected_sample.delete();
     expected_vector.delete();
     expected_clamps = 0;
+    frame_width = 13'(32 * blocks_per_frame);
 
     // junk ahead of the first start of frame
     junk_beats = 3 + int'($urandom_range(6));
@@ -349,8 +354,9 @@ module filter_tb;
     end
   end
 
-  // output monitors
+  // output monitors, after the drivers have set the ready inputs of the coming edge
   always @(negedge clk) begin
+    #1;
     if (running) begin
       if ($isunknown({dn_valid, smp_valid, mvq_valid, blk_ready, mv_ready, pred_ready})) begin
         check(1'b0, "control output unknown");

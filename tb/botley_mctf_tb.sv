@@ -1108,6 +1108,9 @@ module botley_mctf_tb;
       lock_drop_sampled = 1;
 
   task automatic test_lock_drop();
+    int set_tag;
+    int clear_tag;
+    ahb_result_t result;
     load_case("edges");
     if (lock_drop_ns < 0.0) begin
       fail("no +pll_lock_drop_ns given");
@@ -1163,6 +1166,24 @@ module botley_mctf_tb;
     wait_core_ready(5.0);
     read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, (32'h1 << IRQ_CORE_RESET) | (32'h1 << IRQ_LOCK_LOST),
                 "CORE_RESET without LOCK_LOST after PLL_RESET");
+
+    // the shortest requested loss, PLL_RESET set and cleared by back-to-back writes
+    note("PLL_RESET set and cleared by back-to-back writes");
+    write_expect(ADDR_IRQ_STATUS, 32'hF, RESPONSE_OKAY);
+    u_ahb.post(1'b1, ADDR_PLL_CTRL, PLL_RESET_BIT | PLL_CODE_X8, 3'd2, set_tag);
+    u_ahb.post(1'b1, ADDR_PLL_CTRL, PLL_CODE_X8, 3'd2, clear_tag);
+    u_ahb.collect(set_tag, result);
+    #1.0;
+    pll_reset_known = 1'b1;
+    if (result.response != RESPONSE_OKAY)
+      fail($sformatf("PLL_RESET set: %s", result.response.name()));
+    u_ahb.collect(clear_tag, result);
+    if (result.response != RESPONSE_OKAY)
+      fail($sformatf("PLL_RESET cleared: %s", result.response.name()));
+    pll_reset_known = 1'b0;
+    wait_core_ready(5.0);
+    read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, (32'h1 << IRQ_CORE_RESET) | (32'h1 << IRQ_LOCK_LOST),
+                "CORE_RESET without LOCK_LOST after a one-write PLL_RESET pulse");
   endtask
 
   // PLL reset and a new code, then scan mode in and out

@@ -29,7 +29,7 @@ mctf_grain,excepted_endpoints,0
 mctf_grain,exceptions,2
 mctf_grain,hold_slack_ns,0.01264
 mctf_grain,period_ns,0.84175
-mctf_grain,power_mw,40.2672
+mctf_grain,power_mw,56.0672
 mctf_grain,setup_slack_ns,-0.006451
 mctf_grain,synth_cells,52829
 mctf_grain,timed_endpoints,40584

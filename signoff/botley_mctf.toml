@@ -149,8 +149,8 @@ from = ["u_pll.lock", "u_reset_ctrl.u_core_state.rst_n"]
 reason = "a loss of lock resets the core asynchronously; the core's reset state enters hclk through its own synchronizer"
 
 # drop analysis at the specification's macro figures, which add to each macro's own Liberty power;
-# the pll draws 3 mA from VDDA. u_grain draws the power of the partition's own run, without the
-# figures for its memories, which the partition's own drop analysis adds
+# the pll draws 3 mA from VDDA. u_grain draws the power of the partition's own run, which
+# includes the figures for its memories
 [power]
 macro_mw.fakeram_256x64 = 1.8
 macro_mw.mctf_pll = 2.1

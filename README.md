@@ -13,21 +13,24 @@ PDK at 1.188 GHz as one hardened block (`botley_mctf`) holding one hardened part
 
 The design is not signed off. Release 1.0 (tag `v1.0`, runs/029) is the top of run 026 with
 the partition of run 020: `make signoff` at commit 4b7fd42 gives SIGNOFF OPEN at both levels,
-and `signoff run --release` gives SIGNOFF FAIL at both levels. The latest partition is run 036
-(flow of commit e414e8c, runs/036): its whole sign-off run at b318ffe gives SIGNOFF FAIL with 23
-checks passing; routing and LVS now pass (their stale pending rows are removed), setup at SS is
-open at -6.5 ps on 4 end points, and one register clock pin is at 66.0 ps of clock slew at TT.
-The latest routed top is run 041 (runs/041), built again from synthesis on the partition of
-run 036 with the flow of commit 4ce2df0, and the latest hand-off is built from it. Its whole
-sign-off run at 7cca13b gives SIGNOFF FAIL with 24 checks passing: macros and LVS now pass
-(their stale pending rows are removed), setup at SS is open at -3.5 ps on 1 end point, shift
-hold at FF at -6.2 ps on 16 end points, port register skew at 63.5 ps at SS and 45.7 ps at TT
-against 42.1 ps, and one lockup latch's clock pin at 70.0 ps of slew at TT. The tree's nets that
-cross the reference banks' columns came out up to 126 ps slower on the global route than on
-the placement estimate, because the banks, stacked one row apart, left only M6 for horizontal
-wires through a column (runs/042, runs/043). Run 043 opens three channels through each column
-(commit 9bc74fb): at global route it reads +24.47 ps setup and -0.32 ps hold against
-run 041's +20.5 and -29.64 ps; it is not yet through its ECO stage or signed off. The table gives each target
+and `signoff run --release` gives SIGNOFF FAIL at both levels.
+
+The RTL is frozen at commit 03f8308, which mends four faults of the first freeze in the top's
+ingresses, strip pacing and fabric registers (doc/specification.rst, section RTL freeze). The
+partition's RTL is unchanged. Its layout is run 044 (runs/044), built from its sources with
+the flow of run 036, whose figures it repeats exactly. The whole sign-off run of the partition
+at commit 8936371 gives SIGNOFF OPEN with 25 checks passing: setup at SS -6.5 ps on 4 end
+points and one register clock pin at 66.0 ps of clock slew at TT stand in `signoff/pending`.
+Its drop analysis now adds the specification's figures for the partition's memories.
+
+The top has no layout of the frozen RTL yet: its build from synthesis on run 044 (runs/045)
+is under way. The top's figures below are those of run 041 (runs/041), the layout of the
+first freeze's RTL on the partition of run 036, whose whole sign-off run at 7cca13b gave
+SIGNOFF FAIL with 24 checks passing (setup at SS -3.5 ps on 1 end point, shift hold at FF
+-6.2 ps on 16 end points, port register skew 63.5 ps at SS and 45.7 ps at TT against
+42.1 ps, one lockup latch's clock pin at 70.0 ps of slew at TT). Runs 042 and 043 opened
+horizontal channels through the reference banks' columns (commit 9bc74fb), which run 045
+keeps. The table gives each target
 with the latest measured figure, the commit whose files produced it and the run that measured
 it; `signoff/pending` lists every open item.
 
@@ -40,24 +43,23 @@ it; `signoff/pending` lists every open item.
 | flat timing across the levels | met | func setup -3.5 ps at SS at 1 end point (local_read_q[7], as in the top's sign-off; -8.9 ps on 16 in run 039); shift hold -0.9 ps at FF at 2 end points (beat_data[2] and [20]); func hold +6.7 ps and shift setup met; boundary paths +47.1 and +34.5 ps | scripts/flat_timing.sh, runs/041 |
 | partition routing | clean on M2 to M6 | no violation; LVS and DRC pass. Runs 012 to 032 left one to four M3 violations in the lane channel beside the power via stacks, which runs/036 relieved in global placement | whole sign-off run at b318ffe, runs/036 |
 | top routing | clean on M1 to M7 | run 041: detailed route clean after eight iterations and the ECO stage's route clean; sign-off routing, DRC, LVS and macros pass. Run 039's LVS found 80 nets open at the partition's pins (run 032's abstract in its layout, fixed in the flow at 4ce2df0) | whole sign-off runs at 7cca13b (runs/041) and 0f09882 (runs/039) |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; routing and LVS fail only on their stale pending rows (removed), clocks fails at one register clock pin (66.0 ps at TT), slack open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | b318ffe on the layout of runs/036; 4b7fd42, runs/029 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; slack (-6.5 ps) and clocks (one register clock pin at 66.0 ps at TT) open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | 8936371 on the layout of runs/044; 4b7fd42, runs/029 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass, grid, drc, routing, electrical, rtl, gatesim, mutants and ir among them; macros and lvs fail only on their stale pending rows (removed); slack (setup -3.5 ps, shift hold -6.2 ps), clocks (port skew, one latch clock pin) and levels open. Release 1.0: `make signoff` SIGNOFF OPEN, 25 pass | 7cca13b on the layout of runs/041; 4b7fd42, runs/029 |
 | SLVT share | at most 25% of cells | top 2.7%, partition 0%, both 1.5% | scripts/targets.sh, runs/041 |
 | clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 570.5 ps, skew 163.1 ps, port skew 121.3 ps (588.0, 223.7 and 163.2 ps in run 039; 602.4, 206.4 and 148.4 ps in release 1.0); sign-off's port register skew 63.5 ps at SS against its 42.1 ps; clock slew at TT 70.0 ps at one lockup latch; partition skew 81.7 ps, port skew 42.7 ps, one clock pin over 60 ps at TT (66.0 ps, runs/036); between the levels 137.7 ps; hclk 162.2 ps and 11.5 ps | scripts/targets.sh and the whole sign-off run, runs/041 |
 | PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/041 |
 | flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on CI's placement (judged at the start); 58.8% on the final layout (reported) | doc/specification.rst (RTL freeze), runs/019, runs/041 |
-| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.179% VDD, 1.209% VSS, 0.157% VDDA, 0.238% VSSA (run 041; 1.049% and 1.058% on VDD and VSS in run 039); partition 0.32% VDD, 0.30% VSS | sign-off ir, runs/041 and runs/036 |
-| power, sustained workload | reported | top 123.99 mW with the partition; partition alone 40.27 mW (estimates: typical-only SRAM views) | whole sign-off runs at 7cca13b and b318ffe, runs/041 and runs/036 |
-| strip latency | at most 18 cycles | 15 cycles | whole sign-off runs, runs/026 |
-| throughput | at least 999 samples per 1000 cycles | 1000 | whole sign-off runs, runs/026 |
-| coverage | 90% of lines and branches | pass at both levels | whole sign-off runs at f8d3c9b and 23eb2f9 |
-| mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | whole sign-off runs at f8d3c9b and 23eb2f9 |
+| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.179% VDD, 1.209% VSS, 0.157% VDDA, 0.238% VSSA (run 041; 1.049% and 1.058% on VDD and VSS in run 039); partition 0.36% VDD, 0.34% VSS with the specification's memory figures added | sign-off ir, runs/041; at 8936371, runs/044 |
+| power, sustained workload | reported | top 123.99 mW with the partition of run 036 at 40.27 mW; partition 56.07 mW with the specification's memory figures (15.8 mW) added (estimates: typical-only SRAM views) | whole sign-off runs at 7cca13b, runs/041, and at 8936371, runs/044 |
+| strip latency | at most 18 cycles | 15 cycles at the raster rate (`workload`), 18 cycles at most with gaps in the block source (`strip_latency`, 12 frames) | sign-off bench check at 8936371 |
+| throughput | at least 999 samples per 1000 cycles | 1000 | sign-off bench check at 8936371 |
+| coverage | 90% of lines and branches | pass at both levels | sign-off runs at 8936371 |
+| mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | sign-off runs at 8936371 |
 | hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | run 041 (built at 7cca13b): 21 files, GDS check pass; the owner's load passes (533 of 533 pins, supplies, port setup +62.2 ps at SS, port hold +22.4 ps at FF), the partition's clock edge at the top's driver passes (28.5, 14.1 and 9.6 ps against 35, 25 and 19 ps), Liberty against flat 20.4 ps at SS on the scan outputs' clock-to-output arcs (fails against 20 ps), 17.6 ps at TT and 16.4 ps at FF (pass); run 031 read 31.6, 26.4 and 20.7 ps, run 027 (release 1.0) 36.4 ps at SS. The self-test on run 041's hand-off fails the check on a missing pin, a missing arc and a slow clock pin, as it must | make handoff (scripts/handoff.sh), handoff-check and handoff-check-selftest, runs/041, runs/031 and runs/027 |
-| four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh, runs/031 |
+| four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh at 03f8308 |
 | scan shift | every chain shifts | all 8 partition chains (9 checks, runs/036) and all 16 at the top (20 checks, runs/041) on the final netlists | scripts/scan_shift.sh, runs/036 and runs/041 |
 
-The RTL is frozen at commit 7013bfc (doc/specification.rst, section RTL freeze); neither
-level is signed off. Both levels' finish stages run the ECO stage (flow/scripts/route_eco.tcl,
+Neither level is signed off. Both levels' finish stages run the ECO stage (flow/scripts/route_eco.tcl,
 runs/026, runs/030 and runs/032): it reads the constraints again on its extracted wires and
 counts the port budgets from the mean clock arrival (flow/scripts/port_budgets.tcl), moves a
 register clock pin over 60 ps of clock slew off a branch net of the tree, repairs the routed

@@ -35,3 +35,22 @@ Every stage repeated run 036's figures at the same thread count:
    route_eco: after: setup -4.1 ps, tns -6.9 ps, 2 end points; hold 12.0 ps, tns 0.0 ps, 0 end points; 0 slew pins, 0 capacitance pins
 
 The views were written from this layout (``make grain-views``, three corners side by side).
+
+Whole sign-off run at commit 8936371 (``signoff run signoff/mctf_grain.toml -j 6 --record``,
+runs/signoff.csv), with the frozen RTL of commit 03f8308 around the partition in its bench:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 244 s
+   OPEN  clocks       8 of 10 items passed, 532 s
+   PASS  ir           2 of 2 items passed, 746 s
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN mctf_grain (not signed off): 25 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Slack (-6.5 ps at SS on 4 end points) and clocks (u_solver/res_coef[443] at 66.0 ps of clock
+slew at TT) are run 036's items and stand in their pending rows. The drop analysis now adds
+3.0 mW to each of the five 256x128 memories and 0.8 mW to the 64x64, as the specification
+asks: the drop reads 0.36% on VDD and 0.34% on VSS against the partition's share of 0.4%
+(run 036 without those figures: 0.32% and 0.30%), and the power figure rises from 40.27 to
+56.07 mW by exactly the 15.8 mW added, so the top, which takes u_grain at this run's power,
+carries them too. The mutant run's survivors are those of run 036 (signoff/pending).

@@ -458,3 +458,13 @@ macros).
      - none (21.60%)
      - detailed route clean; not signed off
      - not reported
+   * - 044_partition_rebuild
+     - 70a051a
+     - partition
+     - synthesis to GDS, run 036's flow on an empty build folder; views
+     - -4.1 ECO stage, -6.5 sign-off (as run 036)
+     - -6.9 ECO stage
+     - +12.0 ECO stage, +12.6 sign-off at FF
+     - none
+     - none after the ECO stage's route; sign-off OPEN at 8936371
+     - not reported

@@ -468,3 +468,13 @@ macros).
      - none
      - none after the ECO stage's route; sign-off OPEN at 8936371
      - not reported
+   * - 045_top_frozen_rtl
+     - 8936371
+     - top
+     - synthesis to global route on the partition of run 044; detailed route started
+     - +21.31 after global route (run 041: +20.5)
+     - 0.0
+     - +1.62 after global route (run 041: -29.64)
+     - none (22.06%)
+     - not routed yet
+     - 21,774 after synthesis

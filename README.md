@@ -25,15 +25,14 @@ Its drop analysis now adds the specification's figures for the partition's memor
 
 The top has no layout of the frozen RTL yet: its build from synthesis on run 044 (runs/045)
 ends its global route stage at +21.31 ps setup and +1.62 ps hold with no overflow, and its
-detailed route, ECO stage and sign-off are still to run. The top's figures below are those of run 041 (runs/041), the layout of the
-first freeze's RTL on the partition of run 036, whose whole sign-off run at 7cca13b gave
-SIGNOFF FAIL with 24 checks passing (setup at SS -3.5 ps on 1 end point, shift hold at FF
--6.2 ps on 16 end points, port register skew 63.5 ps at SS and 45.7 ps at TT against
-42.1 ps, one lockup latch's clock pin at 70.0 ps of slew at TT). Runs 042 and 043 opened
-horizontal channels through the reference banks' columns (commit 9bc74fb), which run 045
-keeps. The table gives each target
-with the latest measured figure, the commit whose files produced it and the run that measured
-it; `signoff/pending` lists every open item.
+detailed route, ECO stage and sign-off are still to run. The top's figures below are those of
+run 041 (runs/041), the layout of the first freeze's RTL on the partition of run 036, whose
+whole sign-off run at 7cca13b gave SIGNOFF FAIL with 24 checks passing (setup at SS -3.5 ps on
+1 end point, shift hold at FF -6.2 ps on 16 end points, port register skew 63.5 ps at SS and
+45.7 ps at TT against 42.1 ps, one lockup latch's clock pin at 70.0 ps of slew at TT). Runs 042
+and 043 opened horizontal channels through the reference banks' columns (commit 9bc74fb), which
+run 045 keeps. The table gives each target with the latest measured figure, the commit whose
+files produced it and the run that measured it; `signoff/pending` lists every open item.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|

@@ -19,10 +19,11 @@ SIGNOFF OPEN at both levels from ``make signoff``, and SIGNOFF FAIL at both from
 run --release``. Figures that name runs 016, 023, 026 and 027 come from earlier databases
 and hand-offs and have not been measured again.
 
-Run 041 holds the RTL of the first freeze (commit 7013bfc). The RTL frozen at commit 03f8308
-differs from it in the block and vector ingresses, the strip pacing and the fabric registers
-(two more scan flops), and its top layout, run 045, is not yet finished. The chain lengths
-and every figure of the top below are therefore those of run 041.
+Run 041 holds the RTL of the first freeze (commit 7013bfc). The RTL frozen at commit
+03f8308 differs from it in the block and vector ingresses, the strip pacing and the fabric
+registers (with more flops on the chains), and its top layout, run 045, is not yet
+finished. The chain lengths and every figure of the top below are therefore those of run
+041.
 
 Hand-off views
 ==============

@@ -47,5 +47,86 @@ enable (u_predict/reference[1].u_read/row[3].column[1].u_chroma_gate), and the w
 point a read stage's held word (reference 0, luma_held[28]), as in earlier runs, and neither
 is in the mended logic. For the first time the stage ends with hold met at its corners.
 
-The detailed route started on this database; its result, the ECO stage, the sign-off and the
-hand-off are still to run.
+Routing and the ECO stage
+-------------------------
+
+The detailed route ran again from the global route's database (``make top-route NUM_CORES=8``,
+stamps unchanged at commit c9a9ffd), then the ECO stage (``make top-final NUM_CORES=8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 041
+     - run 045
+   * - detailed route: violations by iteration, duration, peak memory
+     - 31,765 / 5,340 / 4,531 / 173 / 9 / 1 / 1 / 0, 77 min, 32.9 GB
+     - 30,740 / 5,226 / 4,204 / 167 / 7 / 0, 97 min, 31.6 GB
+   * - ECO stage before its repair (setup / hold, slew pins)
+     - -20.7 ps (36 end points) / -39.9 ps (37), 35
+     - -8.7 ps (5 end points) / -3.5 ps (1), 2
+   * - ECO stage: register clock pins moved off branch nets, capture clocks delayed
+     - not recorded here
+     - 2 (79.8 and 61.8 ps of clock slew), 5 of 5 failing registers, one buffer each
+   * - ECO stage repaired, on its estimate
+     - +10.6 / +13.4 ps, 866 cells added
+     - +9.0 / +15.0 ps, 587 cells added
+   * - ECO stage's route: violations by iteration, duration
+     - 84 min, 0
+     - 31,079 / 5,506 / 3,855 / 152 / 9 / 1 / 1 / 0, 88 min
+   * - ECO stage after its route (setup / hold)
+     - -3.5 ps (1 end point) / +6.7 ps
+     - -2.6 ps (1 end point) / +7.8 ps
+
+The five registers whose capture clock the stage delayed are all reference 1's read samples
+(``u_predict/reference[1].u_read/samples[156]``, ``[140]``, ``[152]``, ``[136]`` and ``[60]``), fed
+from the bank macros. The end point left after the route is another of them.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/botley_mctf.toml -j 8 --record`` at commit c9a9ffd on this database, with
+the partition's whole run of commit 8936371 (run 044) beside it::
+
+    OPEN  slack        47 of 48 items passed
+          fail setup/func/SS: -0.002593 ns (at least 0), u_fetcher/u_banks/g_bank[9].u_ref_bank/
+          u_macro/rd_out[32] to u_predict/reference[1].u_read/samples[122]$_DFF_P_/D;
+          1 of 22964 endpoints miss
+    OPEN  clocks       13 of 16 items passed
+          fail port_skew/func/SS/clk_core: 0.057027 ns (at most 0.042087); 344 of 1251 port
+          registers over
+          fail slew/func/TT and slew/shift/TT: 109.02 ps (at most 60), u_predict/reference[0].
+          u_read/row[0].column[0].luma_held[48]$_DFF_P_/CLK; 12 of 10775 pins over
+    PASS  ir           4 of 4: VDD 1.1823 %, VSS 1.1501 %, VDDA 0.157 %, VSSA 0.23829 % (at most 1.6)
+    OPEN  levels       0 of 1: the partition's own run says OPEN
+    SIGNOFF OPEN botley_mctf (not signed off): 26 passed; open: slack, clocks, levels
+
+Hold is met in both modes at every corner (+7.8 ps at FF in func, +3.1 ps at FF in shift), so
+run 041's shift hold misses at the block ingress's beat registers are gone. Port register skew
+at SS fell from 63.5 to 57.0 ps and is met at TT (40.9 ps) and FF (33.0 ps). Power is 138.88 mW,
+with the partition at its own run's 56.07 mW, which holds the specification's memory figures.
+
+The 12 clock pins over 60 ps are the whole load of one leaf net of the tree,
+``clknet_3_2_0`` of reference 0's row 0 column 0 luma clock: its BUFx8 stands at (71, 89) um
+and its 12 ``luma_held`` registers at x 48 to 53 um, with 20.3 fF of wire (read in OpenROAD on
+the final database at TT). The ECO stage moves register clock pins only off branch nets. This
+was not mended in this run.
+
+Project checks
+--------------
+
+- ``scripts/flat_timing.sh``: func setup at SS -15.0 ps at 6 end points, five of them
+  ``u_filter/u_blk_ingress/beat_data`` fed from ``blk_data`` through five hold buffers, where
+  sign-off reads +6.4 ps at ``beat_data[3]``. The flat run's input budget starts from a clock
+  arrival of 506.2 ps, the top's sign-off from 484.8 ps with the partition as its timing view:
+  the constraints' mean arrival (``at_mean_arrival``) averages every clock pin of the linked
+  design, which in the flat run includes the partition's 9,736 registers behind its own tree. Func and shift hold at FF +2.9 ps,
+  shift setup met, boundary paths +62.1 ps at SS and +2.9 ps at FF.
+- ``scripts/targets.sh``: 11 pass, 6 fail. Top clk_core insertion 555.6 ps, skew 163.9 ps,
+  port skew 92.1 ps, between the levels 166.4 ps; SLVT 1.6% (0.9% over both levels); PLL
+  halo empty; clock-out load 0.9 fF; hclk 169.1 ps and 23.0 ps; final flat utilization 58.7%.
+- ``scripts/scan_shift.sh top``: 20 of 20 (chains of 1,342 and 1,341 flops at the top and 1,217
+  in the partition, 10,735 and 9,736 flops on traced chains); ``scan_shift.sh grain`` on run
+  044: 9 of 9.
+- ``make floorplan-check`` on this placement: 0 failures, flat utilization at the start 55.7%.
+- The layout picture runs/layout.png is this run's final DEF.

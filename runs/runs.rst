@@ -469,12 +469,12 @@ macros).
      - none after the ECO stage's route; sign-off OPEN at 8936371
      - not reported
    * - 045_top_frozen_rtl
-     - 8936371
+     - 8936371 (flow), c9a9ffd (route, ECO stage, sign-off)
      - top
-     - synthesis to global route on the partition of run 044; detailed route started
-     - +21.31 after global route (run 041: +20.5)
-     - 0.0
-     - +1.62 after global route (run 041: -29.64)
+     - synthesis to GDS on the partition of run 044; sign-off OPEN, hand-off
+     - -2.6 ECO stage and sign-off (1 end point)
+     - -2.6 ECO stage
+     - +7.8 ECO stage and sign-off at FF; +3.1 in shift
      - none (22.06%)
-     - not routed yet
+     - none after the ECO stage's route
      - 21,774 after synthesis

@@ -10,20 +10,15 @@ the block. The ports and registers are specified in the Botley-MCTF interface, a
 floorplan, clocking and budgets are derived in the Botley-MCTF specification.
 
 The block is not signed off. Every figure below names the run that measured it. The latest
-hand-off is built from run 041, the top built from synthesis on the partition of run 036, at
-commit 7cca13b (runs/041): its whole sign-off run gives SIGNOFF FAIL with 24 checks passing,
-with setup at SS (-3.5 ps at one end point), shift hold at FF (-6.2 ps), the port register
-skew at SS and TT and one lockup latch's clock slew open. Release 1.0 (run 029, commit
-4b7fd42) is the top of run 026 with the partition of run 020, whose hand-off is run 027:
-SIGNOFF OPEN at both levels from ``make signoff``, and SIGNOFF FAIL at both from ``signoff
-run --release``. Figures that name runs 016, 023, 026 and 027 come from earlier databases
-and hand-offs and have not been measured again.
-
-Run 041 holds the RTL of the first freeze (commit 7013bfc). The RTL frozen at commit
-03f8308 differs from it in the block and vector ingresses, the strip pacing and the fabric
-registers (with more flops on the chains), and its top layout, run 045, is not yet
-finished. The chain lengths and every figure of the top below are therefore those of run
-041.
+hand-off is built from run 045, the top built from synthesis on the partition of run 044
+with the RTL frozen at commit 03f8308, at commit c9a9ffd (runs/045): the top's whole sign-off
+run gives SIGNOFF OPEN with 26 checks passing, with setup at SS (-2.6 ps at one end point),
+the port register skew at SS, the clock slew of one leaf net at TT and the partition's own
+verdict (OPEN) open. Release 1.0 (run 029, commit 4b7fd42) is the top of run 026 with the
+partition of run 020, whose hand-off is run 027: SIGNOFF OPEN at both levels from ``make
+signoff``, and SIGNOFF FAIL at both from ``signoff run --release``. Figures that name runs
+016, 023, 026, 027 and 041 come from earlier databases and hand-offs and have not been
+measured again.
 
 Hand-off views
 ==============
@@ -283,21 +278,29 @@ partition, because the drops of the two levels add.
      - not measured
      - not measured
      - the rows beside the PLL have no rails, so neither net is in one piece
+   * - partition
+     - 044
+     - 0.36%
+     - 0.34%
+     - within the share, with the specification's figures for its memories added (sign-off
+       ir at commit 8936371)
    * - top
-     - 041
-     - 1.179%
-     - 1.209%
-     - within the 1.6% share; VDDA 0.157% and VSSA 0.238% at the PLL (sign-off ir at
-       commit 7cca13b)
+     - 045
+     - 1.182%
+     - 1.150%
+     - within the 1.6% share, with the partition at 56.07 mW; VDDA 0.157% and VSSA 0.238% at
+       the PLL (sign-off ir at commit c9a9ffd). Both levels together: 1.54% VDD and 1.49% VSS
+       against 2%
    * - chip
      -
      - not measured
      - not measured
      - needs the chip's own bumps and package
 
-Sign-off of the top's database of run 041 gives 123.99 mW for the block with the
-partition's own 40.27 mW of run 036 in it (at commits 7cca13b and b318ffe); release 1.0 read
-122.90 mW and 40.19 mW (commit 4b7fd42). The IR and power figures rest on the typical-only SRAM
+Sign-off of the top's database of run 045 gives 138.88 mW for the block with the
+partition's own 56.07 mW of run 044 in it (at commits c9a9ffd and 8936371); the partition's
+figure adds the specification's memory figures (15.8 mW) to its Liberty power. Release 1.0
+read 122.90 mW and 40.19 mW (commit 4b7fd42) without them. The IR and power figures rest on the typical-only SRAM
 views and the macro figures given for IR analysis, so they are estimates.
 
 Clocks
@@ -360,13 +363,13 @@ stands just east of the PLL's halo and passes ``u_pll/clk_out`` or ``scan_clk`` 
 core tree and to ``clk_core_out``. ``u_fabric_clock_mux`` passes ``hclk`` or ``scan_clk``
 into the fabric tree. In ``shift`` the fabric tree is about 450 ps shorter than the core's.
 
-The clock trees of run 041 miss the specification's limits at the top (scripts/targets.sh).
-The ``clk_core`` insertion delay is 570.5 ps against 350 ps and its skew 163.1 ps against
-30 ps (run 016: 629.1 and 213.8 ps); the ``hclk`` insertion delay, 162.2 ps, and skew, 11.5
-ps, are met. The hand-off's ``botley_mctf_clocks.txt`` of run 041 gives the mean
-``clk_core`` register arrival 62.1, 44.3 and 34.4 ps after ``clk_core_out`` at SS, TT and FF,
-``hclk`` registers 133.5, 98.3 and 78.2 ps after ``hclk``, and registers 690.3, 518.9 and 422.0
-ps after ``scan_clk`` in ``shift``.
+The clock trees of run 045 miss the specification's limits at the top (scripts/targets.sh).
+The ``clk_core`` insertion delay is 555.6 ps against 350 ps and its skew 163.9 ps against
+30 ps (run 041: 570.5 and 163.1 ps); the ``hclk`` insertion delay, 169.1 ps, and skew, 23.0
+ps, are met. The hand-off's ``botley_mctf_clocks.txt`` of run 045 gives the mean
+``clk_core`` register arrival 163.2, 120.7 and 97.4 ps after ``clk_core_out`` at SS, TT and FF
+(run 041: 62.1, 44.3 and 34.4 ps), ``hclk`` registers 121.8, 92.0 and 74.9 ps after ``hclk``,
+and registers 603.9, 450.1 and 363.3 ps after ``scan_clk`` in ``shift``.
 
 Resets
 ======
@@ -424,8 +427,8 @@ Scan
 
 Scan is full scan in 16 chains, stitched by location after placement. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` serve the top's chains and ``scan_in[15:8]`` and ``scan_out[15:8]`` the
-partition's. The lengths were traced through the netlists of the top (run 026) and the
-partition (run 020) in run 027.
+partition's. The lengths were traced through the final netlists of the top (run 045) and
+the partition (run 044) in the hand-off of run 045.
 
 .. list-table::
    :header-rows: 1
@@ -435,25 +438,25 @@ partition (run 020) in run 027.
      - Level
      - Flops per chain
      - Lockup latches
-   * - 0, 1, 2, 5, 6
+   * - 0, 5, 6
      - top
-     - 1,339
+     - 1,342
      - 0
-   * - 3 and 4
+   * - 1, 2, 3 and 4
      - top
-     - 1,339
-     - 4 and 6
+     - 1,342
+     - 2, 4, 2 and 6
    * - 7
      - top
-     - 1,336
+     - 1,341
      - 0
    * - 8 to 15
      - partition
      - 1,217
      - 0
 
-The 20,445 scan flops of both netlists all lie on the chains. Each chain starts and ends on
-a flop of the core clock. A shift at 200 MHz loads the longest chain in 1,339 cycles, 6.7 us.
+The 20,471 scan flops of both netlists all lie on the chains. Each chain starts and ends on
+a flop of the core clock. A shift at 200 MHz loads the longest chain in 1,342 cycles, 6.7 us.
 
 ``scan_mode`` is static and high for the whole test. It selects ``scan_clk`` in both clock
 muxes and holds the PLL in reset. ``scan_en`` is high while shifting and low for capture,
@@ -463,8 +466,8 @@ as in the start-up order.
 
 Where a chain steps between a core flop and a fabric flop, the two trees carry
 ``scan_clk`` with different delays. A lockup latch (DLLx1, named ``scan_lockup_*``) sits at
-each such step, open while the launching flop's clock is low: 10 on chains 3 and 4 in run
-026, and no step without one. The partition has one clock and no steps.
+each such step, open while the launching flop's clock is low: 14 on chains 1 to 4 in run
+045, and no step without one. The partition has one clock and no steps.
 
 The register bridge's core side (``u_reg_bridge/u_core``: ``reg_addr``, ``reg_wdata``,
 ``reg_write`` and the request synchronizer) takes the fabric's outputs across the two trees.

@@ -17,47 +17,45 @@ and `signoff run --release` gives SIGNOFF FAIL at both levels.
 
 The RTL is frozen at commit 03f8308, which mends four faults of the first freeze in the top's
 ingresses, strip pacing and fabric registers (doc/specification.rst, section RTL freeze). The
-partition's RTL is unchanged. Its layout is run 044 (runs/044), built from its sources with
-the flow of run 036, whose figures it repeats exactly. The whole sign-off run of the partition
-at commit 8936371 gives SIGNOFF OPEN with 25 checks passing: setup at SS -6.5 ps on 4 end
-points and one register clock pin at 66.0 ps of clock slew at TT stand in `signoff/pending`.
-Its drop analysis now adds the specification's figures for the partition's memories.
+partition's RTL is unchanged. Both levels were laid out again from their sources with the
+flow as it stands, with no ECO script or metal change of their own: the partition as run 044
+(runs/044), which repeats run 036's figures exactly, and the top as run 045 (runs/045), from
+synthesis on run 044's views.
 
-The top has no layout of the frozen RTL yet: its build from synthesis on run 044 (runs/045)
-ends its global route stage at +21.31 ps setup and +1.62 ps hold with no overflow, and its
-detailed route, ECO stage and sign-off are still to run. The top's figures below are those of
-run 041 (runs/041), the layout of the first freeze's RTL on the partition of run 036, whose
-whole sign-off run at 7cca13b gave SIGNOFF FAIL with 24 checks passing (setup at SS -3.5 ps on
-1 end point, shift hold at FF -6.2 ps on 16 end points, port register skew 63.5 ps at SS and
-45.7 ps at TT against 42.1 ps, one lockup latch's clock pin at 70.0 ps of slew at TT). Runs 042
-and 043 opened horizontal channels through the reference banks' columns (commit 9bc74fb), which
-run 045 keeps. The table gives each target with the latest measured figure, the commit whose
-files produced it and the run that measured it; `signoff/pending` lists every open item.
+The whole sign-off run of the partition at commit 8936371 gives SIGNOFF OPEN with 25 checks
+passing: setup at SS -6.5 ps on 4 end points and one register clock pin at 66.0 ps of clock
+slew at TT stand in `signoff/pending`. The whole sign-off run of the top at commit c9a9ffd on
+run 045 gives SIGNOFF OPEN with 26 checks passing: setup at SS -2.6 ps at one end point, port
+register skew at SS 57.0 ps against 42.1 ps, clock slew at TT 109.0 ps on one leaf net of 12
+registers, and the levels check (the partition is OPEN) stand in `signoff/pending`. Both drop
+analyses add the specification's figures for the memories. The table gives each target with
+the latest measured figure, the commit whose files produced it and the run that measured it;
+`signoff/pending` lists every open item.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clk_core setup at SS, partition, routed | met | -39.5 ps (104 of 20,251 end points) in release 1.0; -6.5 ps (4 end points, worst cfg_addr[1] to u_regs/pivot_min[26]) with the ECO stage's capture clock step of runs/036 (the stage's own figure -4.1 ps) | whole sign-off run, 84f6d78, runs/020; whole sign-off run at b318ffe, runs/036 |
-| clk_core setup at SS, top, routed | met | -3.5 ps at 1 of 22,893 end points (reg_addr[1] to u_core_regs/local_read_q[7]) on run 041, met at TT and FF; +3.2 ps on run 039, whose layout held run 032's partition abstract; -21.3 ps on run 031; -112.3 ps in release 1.0 | whole sign-off run at 7cca13b, runs/041; at 0f09882, runs/039 |
-| hold at FF, func | met | met at both levels (top +6.7 ps on run 041, +3.4 ps on run 039; partition +12.6 ps at FF) | whole sign-off runs, runs/041, runs/039 and runs/036 |
-| hold in shift | met | top -6.2 ps at FF at 16 end points (worst blk_data[2] to beat_data[2]), met at SS and TT (run 041; -9.4 ps at 3 end points on run 039); the flow repairs hold in func only; the register bridge's fabric-to-core D pins are not timed in shift (shift constraints, with the proof); the chains step between trees through 10 lockup latches | whole sign-off run at 7cca13b, runs/041 |
-| flat timing across the levels | met | func setup -3.5 ps at SS at 1 end point (local_read_q[7], as in the top's sign-off; -8.9 ps on 16 in run 039); shift hold -0.9 ps at FF at 2 end points (beat_data[2] and [20]); func hold +6.7 ps and shift setup met; boundary paths +47.1 and +34.5 ps | scripts/flat_timing.sh, runs/041 |
-| partition routing | clean on M2 to M6 | no violation; LVS and DRC pass. Runs 012 to 032 left one to four M3 violations in the lane channel beside the power via stacks, which runs/036 relieved in global placement | whole sign-off run at b318ffe, runs/036 |
-| top routing | clean on M1 to M7 | run 041: detailed route clean after eight iterations and the ECO stage's route clean; sign-off routing, DRC, LVS and macros pass. Run 039's LVS found 80 nets open at the partition's pins (run 032's abstract in its layout, fixed in the flow at 4ce2df0) | whole sign-off runs at 7cca13b (runs/041) and 0f09882 (runs/039) |
+| clk_core setup at SS, partition, routed | met | -6.5 ps (4 of 20,251 end points, worst cfg_addr[1] to u_regs/pivot_min[26]) with the ECO stage's capture clock step (the stage's own figure -4.1 ps), on run 044 as on run 036; -39.5 ps (104 end points) in release 1.0 | whole sign-off runs at 8936371, runs/044, and at b318ffe, runs/036; 84f6d78, runs/020 |
+| clk_core setup at SS, top, routed | met | -2.6 ps at 1 of 22,964 end points (g_bank[9]'s rd_out[32] to u_predict/reference[1].u_read/samples[122]) on run 045, met at TT (+92.2 ps) and FF; -3.5 ps on run 041 (the first freeze's RTL); -112.3 ps in release 1.0 | whole sign-off run at c9a9ffd, runs/045; at 7cca13b, runs/041 |
+| hold at FF, func | met | met at both levels (top +7.8 ps at FF on run 045; partition +12.6 ps at FF) | whole sign-off runs, runs/045 and runs/044 |
+| hold in shift | met | met at the top at every corner on run 045 (+3.1 ps at FF, axi_rdata[10] to u_fetcher/u_writer/g_group[3].g_slot[0].above_data[10]); run 041 read -6.2 ps at 16 end points. The register bridge's fabric-to-core D pins are not timed in shift (shift constraints, with the proof); the chains step between trees through 14 lockup latches (hand-off of run 045) | whole sign-off run at c9a9ffd, runs/045 |
+| flat timing across the levels | met | func setup -15.0 ps at SS at 6 end points, five of them the block ingress's beat registers fed from blk_data (worst beat_data[3]), where the top's sign-off reads +6.4 ps: the flat run counts the input budget from a clock arrival 21.4 ps later (506.2 against 484.8 ps), since its mean arrival also takes the partition's registers; func hold +2.9 ps, shift hold +2.9 ps and shift setup met; boundary paths +62.1 and +2.9 ps | scripts/flat_timing.sh, runs/045 |
+| partition routing | clean on M2 to M6 | no violation; LVS and DRC pass (run 044, as run 036). Runs 012 to 032 left one to four M3 violations in the lane channel beside the power via stacks, which runs/036 relieved in global placement | whole sign-off runs at 8936371, runs/044, and at b318ffe, runs/036 |
+| top routing | clean on M1 to M7 | run 045: detailed route clean after six iterations and the ECO stage's route clean after eight; sign-off routing, DRC, LVS and macros pass | whole sign-off run at c9a9ffd, runs/045 |
 | sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; slack (-6.5 ps) and clocks (one register clock pin at 66.0 ps at TT) open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | 8936371 on the layout of runs/044; 4b7fd42, runs/029 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass, grid, drc, routing, electrical, rtl, gatesim, mutants and ir among them; macros and lvs fail only on their stale pending rows (removed); slack (setup -3.5 ps, shift hold -6.2 ps), clocks (port skew, one latch clock pin) and levels open. Release 1.0: `make signoff` SIGNOFF OPEN, 25 pass | 7cca13b on the layout of runs/041; 4b7fd42, runs/029 |
-| SLVT share | at most 25% of cells | top 2.7%, partition 0%, both 1.5% | scripts/targets.sh, runs/041 |
-| clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 570.5 ps, skew 163.1 ps, port skew 121.3 ps (588.0, 223.7 and 163.2 ps in run 039; 602.4, 206.4 and 148.4 ps in release 1.0); sign-off's port register skew 63.5 ps at SS against its 42.1 ps; clock slew at TT 70.0 ps at one lockup latch; partition skew 81.7 ps, port skew 42.7 ps, one clock pin over 60 ps at TT (66.0 ps, runs/036); between the levels 137.7 ps; hclk 162.2 ps and 11.5 ps | scripts/targets.sh and the whole sign-off run, runs/041 |
-| PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/041 |
-| flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on CI's placement (judged at the start); 58.8% on the final layout (reported) | doc/specification.rst (RTL freeze), runs/019, runs/041 |
-| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.179% VDD, 1.209% VSS, 0.157% VDDA, 0.238% VSSA (run 041; 1.049% and 1.058% on VDD and VSS in run 039); partition 0.36% VDD, 0.34% VSS with the specification's memory figures added | sign-off ir, runs/041; at 8936371, runs/044 |
-| power, sustained workload | reported | top 123.99 mW with the partition of run 036 at 40.27 mW; partition 56.07 mW with the specification's memory figures (15.8 mW) added (estimates: typical-only SRAM views) | whole sign-off runs at 7cca13b, runs/041, and at 8936371, runs/044 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, grid, drc, lvs, routing, macros, electrical, rtl, gatesim, mutants and ir among them; slack (setup -2.6 ps), clocks (port register skew 57.0 ps at SS, clock slew 109.0 ps at TT at 12 pins of one leaf net) and levels (the partition's OPEN) open. Release 1.0: `make signoff` SIGNOFF OPEN, 25 pass | c9a9ffd on the layout of runs/045; 4b7fd42, runs/029 |
+| SLVT share | at most 25% of cells | top 1.6%, partition 0%, both 0.9% | scripts/targets.sh, runs/045 |
+| clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 555.6 ps, skew 163.9 ps, port skew 92.1 ps (570.5, 163.1 and 121.3 ps on run 041); sign-off's port register skew 57.0 ps at SS against its 42.1 ps, met at TT and FF; clock slew at TT 109.0 ps at the 12 registers of one leaf net (clknet_3_2_0 of reference 0's row 0 column 0 luma clock); partition skew 81.7 ps, port skew 42.7 ps, one clock pin over 60 ps at TT (66.0 ps); between the levels 166.4 ps; hclk 169.1 ps and 23.0 ps | scripts/targets.sh and the whole sign-off runs, runs/045 and runs/044 |
+| PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/045 |
+| flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on run 045's placement (judged at the start); 58.7% on the final layout (reported) | doc/specification.rst (RTL freeze), floorplan check and scripts/targets.sh, runs/045 |
+| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.182% VDD, 1.150% VSS, 0.157% VDDA, 0.238% VSSA (run 045, the partition counted at 56.07 mW); partition 0.36% VDD, 0.34% VSS; 1.54% VDD and 1.49% VSS in all. Both levels add the specification's memory figures | sign-off ir at c9a9ffd, runs/045; at 8936371, runs/044 |
+| power, sustained workload | reported | top 138.88 mW with the partition at 56.07 mW, which adds the specification's memory figures (15.8 mW) (estimates: typical-only SRAM views) | whole sign-off runs at c9a9ffd, runs/045, and at 8936371, runs/044 |
 | strip latency | at most 18 cycles | 15 cycles at the raster rate (`workload`), 18 cycles at most with gaps in the block source (`strip_latency`, 12 frames) | sign-off bench check at 8936371 |
 | throughput | at least 999 samples per 1000 cycles | 1000 | sign-off bench check at 8936371 |
 | coverage | 90% of lines and branches | pass at both levels | sign-off runs at 8936371 |
 | mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | sign-off runs at 8936371 |
 | hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | run 041 (built at 7cca13b): 21 files, GDS check pass; the owner's load passes (533 of 533 pins, supplies, port setup +62.2 ps at SS, port hold +22.4 ps at FF), the partition's clock edge at the top's driver passes (28.5, 14.1 and 9.6 ps against 35, 25 and 19 ps), Liberty against flat 20.4 ps at SS on the scan outputs' clock-to-output arcs (fails against 20 ps), 17.6 ps at TT and 16.4 ps at FF (pass); run 031 read 31.6, 26.4 and 20.7 ps, run 027 (release 1.0) 36.4 ps at SS. The self-test on run 041's hand-off fails the check on a missing pin, a missing arc and a slow clock pin, as it must | make handoff (scripts/handoff.sh), handoff-check and handoff-check-selftest, runs/041, runs/031 and runs/027 |
 | four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh at 03f8308 |
-| scan shift | every chain shifts | all 8 partition chains (9 checks, runs/036) and all 16 at the top (20 checks, runs/041) on the final netlists | scripts/scan_shift.sh, runs/036 and runs/041 |
+| scan shift | every chain shifts | all 8 partition chains (9 checks, runs/044) and all 16 at the top (20 checks, runs/045) on the final netlists | scripts/scan_shift.sh, runs/044 and runs/045 |
 
 Neither level is signed off. Both levels' finish stages run the ECO stage (flow/scripts/route_eco.tcl,
 runs/026, runs/030 and runs/032): it reads the constraints again on its extracted wires and
@@ -67,7 +65,7 @@ database and routes the whole level again. Without the budget step the top's sta
 its input paths 17 ps better than sign-off (runs/032). Before its repair the stage delays the
 capture clock of a register that misses setup, with up to three clock buffers beside it, where
 the paths it launches and its input hold can spare the delay (flow/scripts/eco_skew.tcl,
-runs/036). The partition's layout is run 036, placed with a density limit over the lane
+runs/036). The partition's layout is run 044, which repeats run 036, placed with a density limit over the lane
 channel during global placement (flow/scripts/grain_regions.tcl). The top of run 031 was built on run 030, with the top's own
 steps after the clock tree (flow/scripts/top_cts_post.tcl): register leaves split at the bank
 columns, the partition's clock pin driven by a buffer at the pin, and the clock gates balanced
@@ -86,7 +84,7 @@ were taken back; run 034 tried the budget step in the top's tree stage, which ad
 buffers on scan paths and stalled the next stage's repair, and it was not kept.
 
 The picture (runs/layout.png, scripts/layout_picture.py) is the top's final layout of run
-041, cells coloured by unit with the memories, the partition and the PLL as dark blocks and
+045, cells coloured by unit with the memories, the partition and the PLL as dark blocks and
 the routing on M4 and above drawn faintly beneath.
 
 ## Layout of the repository

@@ -341,22 +341,22 @@ arrival. The hand-off's ``botley_mctf_clocks.txt`` holds these figures, with the
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean register arrival after the pin (ps, run 023)
+   * - Mean register arrival after the pin (ps, run 045)
      - SS
      - TT
      - FF
    * - ``clk_core`` registers after ``clk_core_out``
-     - 72.9
-     - 56.7
-     - 47.1
+     - 163.2
+     - 120.7
+     - 97.4
    * - ``hclk`` registers after ``hclk``
-     - 143.7
-     - 112.3
-     - 94.1
+     - 121.8
+     - 92.0
+     - 74.9
    * - registers after ``scan_clk``, in ``shift``
-     - 687.2
-     - 518.1
-     - 423.5
+     - 603.9
+     - 450.1
+     - 363.3
 
 Both clock muxes are AO22 cells selected by the static ``scan_mode``. ``u_core_clock_mux``
 stands just east of the PLL's halo and passes ``u_pll/clk_out`` or ``scan_clk`` into the
@@ -366,10 +366,9 @@ into the fabric tree. In ``shift`` the fabric tree is about 450 ps shorter than 
 The clock trees of run 045 miss the specification's limits at the top (scripts/targets.sh).
 The ``clk_core`` insertion delay is 555.6 ps against 350 ps and its skew 163.9 ps against
 30 ps (run 041: 570.5 and 163.1 ps); the ``hclk`` insertion delay, 169.1 ps, and skew, 23.0
-ps, are met. The hand-off's ``botley_mctf_clocks.txt`` of run 045 gives the mean
-``clk_core`` register arrival 163.2, 120.7 and 97.4 ps after ``clk_core_out`` at SS, TT and FF
-(run 041: 62.1, 44.3 and 34.4 ps), ``hclk`` registers 121.8, 92.0 and 74.9 ps after ``hclk``,
-and registers 603.9, 450.1 and 363.3 ps after ``scan_clk`` in ``shift``.
+ps, are met. The lag of the ``clk_core`` registers behind ``clk_core_out`` in the table above
+is about 100 ps longer than in run 041's hand-off (62.1, 44.3 and 34.4 ps); the cause has not
+been read.
 
 Resets
 ======
@@ -487,9 +486,9 @@ from ``scan_clk``, and the AHB ports count from the fabric registers' copy of ``
 clock.
 
 The slack is the hand-off check's, with the chip netlist timed against the Liberty views
-(run 023): setup at SS and hold at FF. On the views of run 026 (run 027) the worst port
-slack is +55.6 ps for setup at SS and +20.6 ps for hold at FF; the slack of each port group
-was not tabulated again.
+(run 023): setup at SS and hold at FF. On the views of run 045 the worst port slack is
++73.7 ps for setup at SS and +26.4 ps for hold at FF; the slack of each port group was not
+tabulated again.
 
 .. list-table::
    :header-rows: 1
@@ -574,25 +573,25 @@ Status
    :header-rows: 1
    :widths: 40 60
 
-   * - Check (run 041's hand-off, built at commit 7cca13b)
+   * - Check (run 045's hand-off, built at commit c9a9ffd)
      - Result
-   * - GDS, the top of run 041 with the partition of run 036 merged
+   * - GDS, the top of run 045 with the partition of run 044 merged
      - pass. The merged partition has the shapes and instances of its own GDS.
    * - abstract in a chip, every pin on its side and layer
      - pass, 533 of 533: west 69 (M4), north 305 (M5), east 34 (M4), south 125 (M5)
    * - supplies VDD, VSS, VDDA and VSSA on M8 and M9 and connected
      - pass
    * - port setup at SS, port hold at FF
-     - +62.2 ps and +22.4 ps (run 027: +55.6 ps and +20.6 ps)
+     - +73.7 ps and +26.4 ps (run 041: +62.2 ps and +22.4 ps)
    * - the partition's clock edge at the top's driver of its pin
-     - pass: 28.5, 14.1 and 9.6 ps at SS, TT and FF against the views' 35, 25 and 19 ps
+     - pass: 28.5, 14.0 and 9.4 ps at SS, TT and FF against the views' 35, 25 and 19 ps
    * - Liberty against flat timing, largest difference
-     - fail against 20 ps at SS: 20.4 ps, on the scan outputs' clock-to-output arcs, where
-       the view is later than flat timing; 17.6 ps at TT and 16.4 ps at FF pass. Setup and
-       hold arcs differ by at most 6.8 and 7.7 ps at SS (run 027: 36.4 ps at SS on the
-       partition's scan ports)
+     - pass against 20 ps: 19.3 ps at SS, 15.4 ps at TT and 14.1 ps at FF over 3,264 arcs.
+       The largest are the scan outputs' clock-to-output arcs (``scan_out[8]``, ``[15]`` and
+       ``[10]``), where the view is later than flat timing; setup and hold arcs differ by at
+       most 7.6 and 8.5 ps at SS (run 041: 20.4 ps at SS, which failed)
    * - scan chains traced
-     - 16 of 16, 20,445 flops, 10 lockup latches
+     - 16 of 16, 20,471 flops, 14 lockup latches
    * - self-test of the owner's check
      - pass on this hand-off: the check fails on the abstract without ``blk_valid``, on the
        SS view without its setup arcs and on a partition clock pin edge of 999 ps

@@ -130,3 +130,24 @@ Project checks
   044: 9 of 9.
 - ``make floorplan-check`` on this placement: 0 failures, flat utilization at the start 55.7%.
 - The layout picture runs/layout.png is this run's final DEF.
+
+Hand-off
+--------
+
+``scripts/handoff.sh`` on this database and run 044's (built from commit c9a9ffd): 21 files, GDS
+check pass. ``make handoff-check``::
+
+    533 of 533 signal pins on their sides: west 69 (M4), north 305 (M5), east 34 (M4), south 125 (M5)
+    port setup slack at slow is 73.7 ps; port hold slack at fast is 26.4 ps
+    partition clock edge slow / typical / fast: pass, 28.49 / 14.02 / 9.41 ps against 35 / 25 / 19 ps
+    liberty against flat slow: compare: pass, largest difference 19.3 ps over 3264 arcs
+    liberty against flat typical: compare: pass, largest difference 15.4 ps over 3264 arcs
+    liberty against flat fast: compare: pass, largest difference 14.1 ps over 3264 arcs
+    handoff check: pass
+
+The largest differences are the clock-to-output arcs of ``scan_out[8]``, ``[15]`` and ``[10]``
+(view later than flat timing); setup and hold arcs differ by at most 7.6 and 8.5 ps at SS. Run
+041's hand-off read 20.4 ps at SS on the same arcs and failed. ``make handoff-check-selftest``
+fails the check on the abstract without ``blk_valid``, on the SS view without its setup arcs and
+on a partition clock pin edge of 999 ps, as it must. Chains: 16 of 16 traced, 20,471 flops, 14
+lockup latches on chains 1 to 4 (``botley_mctf_scan.txt``).

@@ -53,7 +53,7 @@ the latest measured figure, the commit whose files produced it and the run that 
 | throughput | at least 999 samples per 1000 cycles | 1000 | sign-off bench check at 8936371 |
 | coverage | 90% of lines and branches | pass at both levels | sign-off runs at 8936371 |
 | mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | sign-off runs at 8936371 |
-| hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | run 041 (built at 7cca13b): 21 files, GDS check pass; the owner's load passes (533 of 533 pins, supplies, port setup +62.2 ps at SS, port hold +22.4 ps at FF), the partition's clock edge at the top's driver passes (28.5, 14.1 and 9.6 ps against 35, 25 and 19 ps), Liberty against flat 20.4 ps at SS on the scan outputs' clock-to-output arcs (fails against 20 ps), 17.6 ps at TT and 16.4 ps at FF (pass); run 031 read 31.6, 26.4 and 20.7 ps, run 027 (release 1.0) 36.4 ps at SS. The self-test on run 041's hand-off fails the check on a missing pin, a missing arc and a slow clock pin, as it must | make handoff (scripts/handoff.sh), handoff-check and handoff-check-selftest, runs/041, runs/031 and runs/027 |
+| hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | pass on the hand-off of run 045 (built at c9a9ffd): 21 files, GDS check pass; the owner's load passes (533 of 533 pins, supplies, port setup +73.7 ps at SS, port hold +26.4 ps at FF), the partition's clock edge at the top's driver passes (28.5, 14.0 and 9.4 ps against 35, 25 and 19 ps), Liberty against flat 19.3 ps at SS, 15.4 ps at TT and 14.1 ps at FF, largest on the scan outputs' clock-to-output arcs (run 041 read 20.4 ps at SS, which failed). The self-test on this hand-off fails the check on a missing pin, a missing arc and a slow clock pin, as it must | make handoff (scripts/handoff.sh), handoff-check and handoff-check-selftest, runs/045 |
 | four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh at 03f8308 |
 | scan shift | every chain shifts | all 8 partition chains (9 checks, runs/044) and all 16 at the top (20 checks, runs/045) on the final netlists | scripts/scan_shift.sh, runs/044 and runs/045 |
 

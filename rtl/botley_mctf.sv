@@ -338,7 +338,6 @@ module botley_mctf (
   mctf_filter_path u_filter (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
-    .sys_rst_n      (axi_rst_n),
     .scan_en        (scan_en),
     .frame_width    (frame_width),
     .frame_height   (frame_height),

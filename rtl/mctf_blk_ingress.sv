@@ -1,13 +1,12 @@
 module mctf_blk_ingress (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        sys_rst_n,
   input  logic [31:0] blk_data,
   input  logic        blk_valid,
   output logic        blk_ready,
   input  logic        pred_arrival,
-  input  logic [1:0]  vector_frames,
-  output logic [1:0]  block_frames,
+  input  logic        vector_start_waiting,
+  output logic        block_start_waiting,
   output logic        src_valid,
   output logic [23:0] src_data,
   input  logic        src_take,
@@ -24,12 +23,11 @@ module mctf_blk_ingress (
   logic              keep;
   logic              discard;
   logic              discard_next;
-  logic              skip;
   logic              start_due;
   logic              start_due_next;
-  logic [1:0]        block_frames_next;
-  logic [1:0]        lead;
-  logic [1:0]        lead_next;
+  logic              beat_waiting;
+  logic              drop_waiting;
+  logic              start_together;
   logic signed [3:0] surplus;
   logic signed [3:0] surplus_next;
 
@@ -57,27 +55,25 @@ module mctf_blk_ingress (
   assign accepted = beat_valid & ready_seen;
   assign start_seen = accepted & beat_data[20];
 
-  // frame starts taken, kept or dropped, modulo 4. only the system reset clears the count,
-  // so that after a core reset both ingresses restart on the first frame neither had begun
-  assign block_frames_next = block_frames + 2'(start_seen);
-  assign lead = block_frames - vector_frames;
-  assign lead_next = block_frames_next - vector_frames;
+  // a beat waits at the port when it was offered with ready low in the last cycle and ready
+  // is still low, so the source holds it in this cycle and the next
+  assign beat_waiting = beat_valid & !ready_seen & !blk_ready;
 
-  always_ff @(posedge clk) begin
-    if (!sys_rst_n) begin
-      block_frames <= 2'd0;
-    end else begin
-      block_frames <= block_frames_next;
-    end
-  end
+  // start beats are taken only together with the vector ingress: both readies rise for one
+  // cycle while both start beats wait, so both are taken at the same clock edge and no reset
+  // of any kind can fall between them. the block waits with its start beat once the frame
+  // before has ended, or while it drops beats after a core reset
+  assign block_start_waiting = beat_waiting & beat_data[20] & (start_due | discard);
+  assign start_together = block_start_waiting & vector_start_waiting;
 
-  // after a core reset, drop beats up to a start of frame, and drop one start more if the
-  // vector ingress had begun a frame that this ingress had not
-  assign keep = accepted & (!discard | (beat_data[20] & !skip));
-  assign discard_next = discard & !(start_seen & !skip);
+  // after a core reset, drop beats up to a start beat, one waiting beat at a time, so that a
+  // start beat is never taken alone
+  assign drop_waiting = beat_waiting & !beat_data[20];
+  assign keep = accepted & (!discard | beat_data[20]);
+  assign discard_next = discard & !start_seen;
 
   // the start of a frame is taken once the frame before has ended, without waiting for its
-  // prediction, and starts the reference fetch. the vector ingress waits for it
+  // prediction, and starts the reference fetch
   assign frame_start = keep & beat_data[20];
   assign start_due_next = (start_due | (keep & beat_data[21])) & !frame_start;
 
@@ -101,7 +97,6 @@ module mctf_blk_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard       <= 1'b1;
-      skip          <= (lead == 2'd3);
       start_due     <= 1'b0;
       surplus       <= 4'sd0;
       blk_ready     <= 1'b0;
@@ -110,14 +105,12 @@ module mctf_blk_ingress (
       write_pointer <= 2'd0;
     end else begin
       discard       <= discard_next;
-      skip          <= skip & !start_seen;
       start_due     <= start_due_next;
       surplus       <= surplus_next;
-      // while dropping, nothing is taken once this ingress is a frame ahead
       if (discard_next) begin
-        blk_ready <= (lead_next != 2'd1);
+        blk_ready <= start_together | drop_waiting;
       end else begin
-        blk_ready <= (surplus_next > $signed({3'b000, blk_ready})) | (start_due_next & !blk_ready);
+        blk_ready <= start_together | (surplus_next > $signed({3'b000, blk_ready}));
       end
       count         <= count + 3'(push) - 3'(pop);
       read_pointer  <= read_pointer + 2'(pop);

@@ -1,7 +1,6 @@
 module mctf_filter_path (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         sys_rst_n,
   input  logic         scan_en,
   input  logic [12:0]  frame_width,
   input  logic [12:0]  frame_height,
@@ -37,8 +36,8 @@ module mctf_filter_path (
   localparam int EGRESS_DEPTH = 8;
 
   logic        pred_arrival;
-  logic [1:0]  block_frames;
-  logic [1:0]  vector_frames;
+  logic        block_start_waiting;
+  logic        vector_start_waiting;
   logic        src_valid;
   logic [23:0] src_data;
   logic        src_take;
@@ -59,13 +58,12 @@ module mctf_filter_path (
   mctf_blk_ingress u_blk_ingress (
     .clk          (clk),
     .rst_n        (rst_n),
-    .sys_rst_n    (sys_rst_n),
     .blk_data     (blk_data),
     .blk_valid    (blk_valid),
     .blk_ready    (blk_ready),
     .pred_arrival (pred_arrival),
-    .vector_frames(vector_frames),
-    .block_frames (block_frames),
+    .vector_start_waiting(vector_start_waiting),
+    .block_start_waiting (block_start_waiting),
     .src_valid    (src_valid),
     .src_data     (src_data),
     .src_take     (src_take),
@@ -75,7 +73,6 @@ module mctf_filter_path (
   mctf_mv_ingress u_mv_ingress (
     .clk          (clk),
     .rst_n        (rst_n),
-    .sys_rst_n    (sys_rst_n),
     .frame_width  (frame_width),
     .frame_height (frame_height),
     .mv_data      (mv_data),
@@ -83,8 +80,8 @@ module mctf_filter_path (
     .mv_valid     (mv_valid),
     .mv_ready     (mv_ready),
     .clamp_events (clamp_events),
-    .block_frames (block_frames),
-    .vector_frames(vector_frames),
+    .block_start_waiting (block_start_waiting),
+    .vector_start_waiting(vector_start_waiting),
     .mvq_valid    (mvq_valid),
     .mvq_ready    (mvq_ready),
     .mvq_data     (mvq_data)

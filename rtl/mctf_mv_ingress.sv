@@ -1,7 +1,6 @@
 module mctf_mv_ingress (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        sys_rst_n,
   input  logic [12:0] frame_width,
   input  logic [12:0] frame_height,
   input  logic [31:0] mv_data,
@@ -9,8 +8,8 @@ module mctf_mv_ingress (
   input  logic        mv_valid,
   output logic        mv_ready,
   output logic [2:0]  clamp_events,
-  input  logic [1:0]  block_frames,
-  output logic [1:0]  vector_frames,
+  input  logic        block_start_waiting,
+  output logic        vector_start_waiting,
   output logic        mvq_valid,
   input  logic        mvq_ready,
   output logic [31:0] mvq_data
@@ -27,10 +26,9 @@ module mctf_mv_ingress (
   logic        keep;
   logic        discard;
   logic        discard_next;
-  logic        skip;
-  logic [1:0]  vector_frames_next;
-  logic [1:0]  lead;
-  logic [1:0]  lead_next;
+  logic        beat_waiting;
+  logic        drop_waiting;
+  logic        start_together;
 
   logic [3:0]  vector_index;
   logic [6:0]  block_column;
@@ -76,23 +74,23 @@ module mctf_mv_ingress (
   assign accepted = beat_valid & ready_seen;
   assign start_seen = accepted & beat_sof;
 
-  // frame starts taken, kept or dropped, modulo 4, cleared only by the system reset
-  assign vector_frames_next = vector_frames + 2'(start_seen);
-  assign lead = vector_frames - block_frames;
-  assign lead_next = vector_frames_next - block_frames;
+  // a beat waits at the port when it was offered with ready low in the last cycle and ready
+  // is still low, so the source holds it in this cycle and the next
+  assign beat_waiting = beat_valid & !ready_seen & !mv_ready;
 
-  always_ff @(posedge clk) begin
-    if (!sys_rst_n) begin
-      vector_frames <= 2'd0;
-    end else begin
-      vector_frames <= vector_frames_next;
-    end
-  end
+  // start beats are taken only together with the block ingress, at the same clock edge (see
+  // the block ingress). this ingress waits with its start beat once it has taken the last
+  // vector of the frame before, or while it drops vectors after a core reset, and only with
+  // room in the queue
+  assign vector_start_waiting = beat_waiting & beat_sof & (frame_full | discard)
+                              & (count != 6'(DEPTH));
+  assign start_together = vector_start_waiting & block_start_waiting;
 
-  // after a core reset, drop vectors up to the first of a frame, and drop one frame more if
-  // the block ingress had begun a frame that this ingress had not
-  assign keep = accepted & (!discard | (beat_sof & !skip));
-  assign discard_next = discard & !(start_seen & !skip);
+  // after a core reset, drop vectors up to a start beat, one waiting beat at a time, so that a
+  // start beat is never taken alone
+  assign drop_waiting = beat_waiting & !beat_sof;
+  assign keep = accepted & (!discard | beat_sof);
+  assign discard_next = discard & !start_seen;
 
   // position of the next kept beat, to stop at the end of the frame
   assign last_column = ({1'b0, block_column} + 8'd1) == frame_width[12:5];
@@ -150,13 +148,11 @@ module mctf_mv_ingress (
     end
   end
 
-  // the beat that may arrive behind a ready cycle is counted in advance. the next frame's
-  // first beat is taken only after the block ingress has taken that frame's start, and
-  // nothing is taken while this ingress is a frame ahead
+  // the beat that may arrive behind a ready cycle is counted in advance. after the last
+  // vector of a frame ready stays low until the next start beats are taken together
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard       <= 1'b1;
-      skip          <= (lead == 2'd3);
       vector_index  <= 4'd0;
       block_column  <= 7'd0;
       block_row     <= 7'd0;
@@ -168,14 +164,13 @@ module mctf_mv_ingress (
       write_pointer <= 5'd0;
     end else begin
       discard       <= discard_next;
-      skip          <= skip & !start_seen;
       vector_index  <= vector_index_next;
       block_column  <= block_column_next;
       block_row     <= block_row_next;
       frame_full    <= frame_full_next;
-      mv_ready      <= ((count_next + 6'(mv_ready)) < 6'(DEPTH))
-                     & (lead_next != 2'd1)
-                     & (discard_next | (lead_next == 2'd3) | !frame_end_next);
+      mv_ready      <= start_together
+                     | (discard_next ? drop_waiting
+                                     : ((count_next + 6'(mv_ready)) < 6'(DEPTH)) & !frame_end_next);
       clamp_events  <= keep ? clamp_total : 3'd0;
       count         <= count_next;
       read_pointer  <= read_pointer + 5'(pop);

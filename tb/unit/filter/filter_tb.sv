@@ -40,7 +40,6 @@ module filter_tb;
   mctf_filter_path dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .sys_rst_n      (rst_n),
     .scan_en        (1'b0),
     .frame_width    (frame_width),
     .frame_height   (13'd32),
@@ -68,7 +67,8 @@ module filter_tb;
     .smp_src        (smp_src),
     .smp_den        (smp_den),
     .smp_sob        (smp_sob),
-    .smp_eof        (smp_eof)
+    .smp_eof        (smp_eof),
+    .frame_start    (frame_start)
   );
 
   typedef struct packed {
@@ -112,6 +112,7 @@ module filter_tb;
   int          strip_latency [int];
   int          last_beat_cycle;
   int          largest_gap;
+  int          frame_gap;
   int          smallest_gap;
   int          first_beat_cycle;
 
@@ -121,6 +122,19 @@ module filter_tb;
   int          vector_percent;
   int          queue_percent;
   int          pred_start;
+  logic        frame_start;
+  int          frames_started;
+
+  // as in the block, where a frame's predictions follow its vectors, which the vector
+  // ingress takes together with the frame's start beat, no prediction of a frame is offered
+  // before the filter path has taken that frame's start beat
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      frames_started <= 0;
+    end else if (frame_start) begin
+      frames_started <= frames_started + 1;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -330,15 +344,16 @@ module filter_tb;
       if (pred_pending) pred_index++;
       if (mv_pending) mv_index++;
 
-      if (!(blk_valid && !blk_ready)) begin
+      if (!(blk_valid && !blk_pending)) begin
         blk_valid = (blk_index < blk_beat.size()) && chance(blk_percent);
         blk_data = (blk_index < blk_beat.size()) ? blk_beat[blk_index] : 32'hx;
       end
-      if (!(pred_valid && !pred_ready)) begin
-        pred_valid = (pred_index < pred_beat.size()) && chance(pred_percent) && (test != "rate" || cycle % 2 == 0) && (cycle >= pred_start);
+      if (!(pred_valid && !pred_pending)) begin
+        pred_valid = (pred_index < pred_beat.size()) && chance(pred_percent) && (test != "rate" || cycle % 2 == 0) && (cycle >= pred_start)
+                     && (pred_index / (1024 * int'(frame_width[12:5])) < frames_started);
         pred_data = (pred_index < pred_beat.size()) ? pred_beat[pred_index] : 40'hx;
       end
-      if (!(mv_valid && !mv_ready)) begin
+      if (!(mv_valid && !mv_pending)) begin
         mv_valid = (mv_index < mv_beat.size()) && chance(vector_percent);
         {mv_sof, mv_data} = (mv_index < mv_beat.size()) ? mv_beat[mv_index] : 33'hx;
       end
@@ -373,7 +388,11 @@ module filter_tb;
         end else begin
           check(1'b0, $sformatf("extra dn beat %08h", dn_data));
         end
-        if (dn_index > 0) begin
+        // a frame's predictions follow its start beat, so the gap ahead of a frame's first
+        // beat is measured apart
+        if (dn_index > 0 && dn_data[20]) begin
+          if (cycle - last_beat_cycle > frame_gap) frame_gap = cycle - last_beat_cycle;
+        end else if (dn_index > 0) begin
           if (cycle - last_beat_cycle > largest_gap) largest_gap = cycle - last_beat_cycle;
           if (cycle - last_beat_cycle < smallest_gap) smallest_gap = cycle - last_beat_cycle;
         end else begin
@@ -418,6 +437,7 @@ module filter_tb;
     pred_pending = 0;
     mv_pending = 0;
     largest_gap = 0;
+    frame_gap = 0;
     smallest_gap = 1 << 30;
     strip_end_cycle.delete();
     strip_latency.delete();
@@ -518,6 +538,7 @@ module filter_tb;
         end
         check(largest_gap == 2 && smallest_gap == 2, $sformatf("beat spacing %0d to %0d cycles, expected 2", smallest_gap, largest_gap));
         $display("FIGURE beat_spacing_cycles %0d to %0d", smallest_gap, largest_gap);
+        $display("FIGURE frame_start_gap_cycles %0d", frame_gap);
         $display("FIGURE samples_per_kcycle %0d", (2 * (expected_dn.size() - 1) * 1000) / (last_beat_cycle - first_beat_cycle));
       end
       default: begin

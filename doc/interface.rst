@@ -601,6 +601,8 @@ IRQ_STATUS bits are set by events and cleared by writing 1. FRAME_DONE is set at
 publication of grain results. AXI_ERROR is set by the first read error after a core
 reset. CORE_RESET is set by every core reset, whatever its cause and length, and is held
 set while the core is in reset, so a write of 1 clears it only once CORE_IN_RESET reads 0.
+A write of 1 whose address phase is in the first cycle after the fabric reset ends clears
+it for one cycle.
 LOCK_LOST is set by every loss of lock that PLL_RESET did not request, however short. The
 loss sets a flop asynchronously, whose copy passes a two-flop synchronizer into ``hclk``,
 so LOCK_LOST is set within three ``hclk`` cycles of the start of the loss. A loss counts

@@ -235,9 +235,9 @@ Second reading
      - Vectors after a reset. After a core reset in mid-frame the block ingress finds the
        next frame by its SOF flag, but the vector stream carries no frame marker, so
        vectors are paired with the wrong 8x8s from then on.
-     - Input port ``mv_sof`` on the first vector of a frame. Each ingress counts the frame
-       starts it takes, and after every core reset both discard up to the start of the
-       first frame that had begun on neither stream.
+     - Input port ``mv_sof`` on the first vector of a frame. The two start beats of a
+       frame are taken at the same clock edge, and after every core reset both ingresses
+       discard up to the start of the first frame that had begun on neither stream.
      - ``core_reset``, ``fabric_reset``, ``lock_drop``, ``reset_phases`` (the rest of the
        interrupted frame is sent and must be dropped, then a frame against the model),
        ``restart`` (a reset as the vector ingress takes the next frame's first vector)

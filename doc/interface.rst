@@ -457,22 +457,24 @@ clamps horizontal components to [-55, 55] and vertical components to [-59, 59], 
 what its reference window can serve without stalling, and adds the number of clamped
 components of each beat to CLAMP_COUNT.
 
-The block takes the SOF beat of a frame as soon as it has taken the EOF beat of the frame
-before, and the reference fetch of the frame starts with it. Every other block beat waits
-for its pixel's prediction. After the last vector beat of a frame, counted from
-FRAME_SIZE, ``mv_ready`` stays low until the SOF beat of the next frame has been taken, so
-the next ``mv_sof`` beat is taken 3 cycles after that SOF beat at the earliest.
+The block takes the SOF beat and the ``mv_sof`` beat of a frame at the same rising edge,
+once it has taken the EOF beat and the last vector beat of the frame before (the vectors
+are counted from FRAME_SIZE) and both start beats wait at its ports. ``blk_ready`` and
+``mv_ready`` are low while a start beat waits and rise together for one cycle, so the start
+beats are taken 3 cycles after the later of the two end beats at the earliest. The
+reference fetch of the frame starts with them. Every other block beat waits for its
+pixel's prediction.
 ``blk_ready`` may stay low before the last beat of a strip until at most 3 pixels of the
 strip before remain to be filtered, so while ``dn_ready`` is high the first denoised beat
 of every strip leaves within 18 cycles of the accepting handshake of its last input beat.
 
-The block counts the start beats taken on each stream (SOF and ``mv_sof``), kept or
-discarded, and only ``hresetn`` clears the counts. After every core reset each stream is
+Because the two start beats of a frame are taken at the same edge, a frame has begun on
+both streams or on neither. After every core reset, whatever its cause, each stream is
 discarded up to the start beat of the first frame that had begun on neither stream, so
-both streams restart on the same frame. A frame whose start beat had been taken on one
-stream and not on the other is lost on both. The source may therefore continue the
-interrupted frame after a core reset, and must send the start beat of every frame on both
-streams. It must not start the next frame before software has written the core registers
+both streams restart on the same frame. The source may therefore continue the interrupted
+frame after a core reset, and must send the start beat of every frame on both streams.
+While it discards, the block takes at most one beat every 3 cycles on each stream. The
+source must not start the next frame before software has written the core registers
 again, because a frame started earlier is processed with their reset values.
 
 Reference frames

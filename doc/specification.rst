@@ -90,19 +90,22 @@ Each stream input goes straight into a port register, because the west ingress l
 small skid buffer behind each ready takes the beat that can arrive in the cycle after
 ready falls. The block ingress takes a beat only when the prediction for that pixel is on
 its way, so block input waits while references are fetched. The SOF beat is the
-exception: it is taken as soon as the frame before has ended, and it starts the reference
-fetch. The vector ingress clamps the components and adds the number of components it
-clamped in each kept beat to CLAMP_COUNT. It counts the beats of a frame from FRAME_SIZE
-and takes the next frame's first beat only once the block ingress has taken that frame's
-SOF beat.
+exception: it is taken without a prediction once the frame before has ended, and it
+starts the reference fetch. The vector ingress clamps the components and adds the number
+of components it clamped in each kept beat to CLAMP_COUNT. It counts the beats of a frame
+from FRAME_SIZE, so its ready is low from the frame's last vector on.
 
-Each ingress counts the start beats it takes, kept or discarded, modulo 4, in registers
-that only the system reset clears. After every core reset each ingress discards beats up
-to the start beat of the first frame that had begun on neither stream, so both streams
-restart together on the first 8x8 of a frame. A frame whose start beat one ingress had
-taken and the other had not is lost on both. While frames stream, that window runs from
-the block's SOF beat to the vector's ``mv_sof`` beat, 3 cycles when the vector source is
-ready. Discarded vectors are not counted in CLAMP_COUNT.
+The two start beats of a frame are taken at the same clock edge. A start beat waits when
+its port register holds it with ready low in the cycle before and in the current one, so
+the source still holds it in the next cycle. The block ingress waits with its SOF beat once
+it has taken the EOF beat of the frame before, and the vector ingress with its ``mv_sof``
+beat once it has taken the frame's last vector and has room in its queue. While both
+wait, both ingresses raise ready for one cycle. No reset of any kind can then fall between
+the two start beats, so the ingresses are always in the same frame. After every core reset
+each ingress drops beats up to a start beat, raising ready only for one waiting beat at a
+time (one beat every 3 cycles at most), so a start beat is never taken alone, and the two
+start beats that end the discarding are taken together like any other pair. Discarded
+vectors are not counted in CLAMP_COUNT.
 
 Reference fetcher
 -----------------
@@ -663,7 +666,8 @@ Each reset alone
    * - ``hresetn``
      - Resets the fabric registers, the AHB slave and the bridge. Holds the PLL in reset,
        which stops ``clk_core`` and asserts the core reset. Resets the AXI port and its
-       count. Must be asserted together with the NoC router's reset.
+       count. Must be asserted together with the NoC router's reset. The ingresses
+       discard input as after ``core_rst_n``.
      - Fabric registers at their reset values (PLL code x8, interrupts disabled,
        CORE_RESET set). LOCK low and CORE_IN_RESET high until the PLL locks and the core
        is released. Core accesses end with ERROR until then, and afterwards core and

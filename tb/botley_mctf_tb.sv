@@ -1377,6 +1377,77 @@ module botley_mctf_tb;
     wait_sources();
   endtask
 
+  // hresetn alone after frame A, while B's vectors are late and B's block SOF may already be taken
+  task automatic test_hresetn_restart();
+    string letters;
+    int first;
+    bit block_begun;
+    bit vector_begun;
+    letters = "ABCD";
+    load_case("restart");
+    if (frames < 4) begin
+      fail($sformatf("case %s has %0d frames, 4 needed", case_name, frames));
+      return;
+    end
+
+    power_up();
+    write_config();
+    write_expect(ADDR_IRQ_ENABLE, 32'h1 << IRQ_FRAME_DONE, RESPONSE_OKAY);
+    u_memory.latency = 200;
+
+    // frame A, then B's block beats up to its last, with B's vectors held back
+    u_denoised.expect_beats(0, frame_beats);
+    u_block.start(0, 2 * frame_beats - 1);
+    u_vector.start(0, frame_vectors);
+    wait_frame(frame_timeout(frame_blocks));
+    repeat (16)
+      @(posedge clk_core_out);
+    #0.2;
+
+    block_begun = u_block.accepted > frame_beats;
+    vector_begun = u_vector.accepted > frame_vectors;
+    note($sformatf("hresetn at core cycle %0d: A's EOF taken at cycle %0d, A's last dn beat at %0d, B's SOF %s, B's mv_sof %s",
+                   core_cycle, u_block.accept_cycle[frame_beats - 1], u_denoised.accept_cycle[frame_beats - 1],
+                   block_begun ? $sformatf("taken at cycle %0d", u_block.accept_cycle[frame_beats]) : "not taken",
+                   vector_begun ? $sformatf("taken at cycle %0d", u_vector.accept_cycle[frame_vectors]) : "not taken"));
+    hresetn = 1'b0;
+    #30.0;
+    release_hresetn();
+
+    // B goes on only if neither stream had taken its start beat
+    first = (block_begun || vector_begun) ? 2 : 1;
+    u_denoised.expect_beats(first * frame_beats, 4 * frame_beats);
+    note($sformatf("expected after hresetn: frames %s to D", letters.substr(first, first)));
+
+    // start-up order
+    wait_core_ready(5.0);
+    read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, "CORE_RESET after hresetn");
+    write_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, RESPONSE_OKAY);
+    write_expect(ADDR_IRQ_ENABLE, 32'h1 << IRQ_FRAME_DONE, RESPONSE_OKAY);
+    write_config();
+
+    // B's vectors come only now, because a frame that starts before software has written the
+    // core registers again runs with their reset values
+    note($sformatf("configuration restored at core cycle %0d, vectors of B on", core_cycle));
+    u_vector.stop_index = 4 * frame_vectors;
+
+    // each frame ends after the FRAME_DONE of the one before
+    for (int f = first; f < 4; f++) begin
+      if (f > first) begin
+        watchdog_us = watchdog_us + 300.0;
+        wait_irq(300.0, $sformatf("FRAME_DONE of frame %s", letters.substr(f - 1, f - 1)));
+        read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_FRAME_DONE, 32'h1 << IRQ_FRAME_DONE, "FRAME_DONE");
+        read_expect(ADDR_FRAME_COUNT, 32'(f - first), 32'hFFFF_FFFF, "FRAME_COUNT after hresetn");
+        write_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_FRAME_DONE, RESPONSE_OKAY);
+        note($sformatf("FRAME_DONE of frame %s at core cycle %0d", letters.substr(f - 1, f - 1), core_cycle));
+        hclk_cycles(4);
+      end
+      u_block.stop_index = (f == 3) ? 4 * frame_beats : (f + 2) * frame_beats - 1;
+    end
+    wait_frame(frame_timeout(4 * frame_blocks));
+    wait_sources();
+  endtask
+
   // gaps of the block source by position in the strip, off while the body figure is negative
   int strip_gap_body = -1;
   int strip_gap_tail = 0;
@@ -1485,6 +1556,7 @@ module botley_mctf_tb;
       "pll_program": test_pll_program();
       "grain_cases": test_grain_cases();
       "restart": test_restart();
+      "hresetn_restart": test_hresetn_restart();
       "strip_latency": test_strip_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -116,7 +116,6 @@
    "+test=lock_drop +pll_lock_drop_ns=6000 +pll_lock_drop_width_ps=1000",
    "+test=pll_program",
    "+test=restart",
-   "+test=hresetn_restart",
    "+test=strip_latency"
   ]
  },

@@ -240,9 +240,9 @@ Second reading
        discard up to the start of the first frame that had begun on neither stream.
      - ``core_reset``, ``fabric_reset``, ``lock_drop``, ``reset_phases`` (the rest of the
        interrupted frame is sent and must be dropped, then a frame against the model),
-       ``restart`` (a reset as the vector ingress takes the next frame's first vector),
-       ``hresetn_restart`` (``hresetn`` alone after a frame's last beat while the next
-       frame's vectors are late)
+       ``restart`` (a reset as the vector ingress takes the next frame's first vector,
+       then ``hresetn`` alone after a frame's last beat while the next frame's vectors are
+       late)
      - Fixed in both ingresses
    * - S5
      - moderate

@@ -879,11 +879,11 @@ beside the macro pins.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 03f8308. It differs from the RTL first frozen at
-commit 7013bfc only in the block and vector ingresses, the strip buffers' prediction queue
-and the fabric's PLL_CTRL and LOCK_LOST logic, each mended for a failing bench run
-(``restart``, ``strip_latency``, ``lock_drop`` and ``pll_program``). The partition's RTL
-is unchanged. A later change to the RTL needs a reason from a report, a review or a
+The RTL is frozen as it stands at commit 590316c. It differs from the RTL first frozen at
+commit 7013bfc only in the block and vector ingresses and their wiring in the filter path,
+the strip buffers' prediction queue and the fabric's PLL_CTRL and LOCK_LOST logic, each
+mended for a failing bench run (``restart``, ``strip_latency``, ``lock_drop`` and
+``pll_program``). The partition's RTL is unchanged. A later change to the RTL needs a reason from a report, a review or a
 failing test, and is recorded with it.
 
 The outline for the frozen RTL follows from its synthesized area. The top's netlist holds

@@ -1383,6 +1383,8 @@ module botley_mctf_tb;
     int first;
     bit block_begun;
     bit vector_begun;
+    int block_base;
+    int vector_base;
     letters = "ABCD";
     load_case("restart");
     if (frames < 4) begin
@@ -1395,7 +1397,10 @@ module botley_mctf_tb;
     write_expect(ADDR_IRQ_ENABLE, 32'h1 << IRQ_FRAME_DONE, RESPONSE_OKAY);
     u_memory.latency = 200;
 
-    // frame A, then B's block beats up to its last, with B's vectors held back
+    // frame A, then B's block beats up to its last, with B's vectors held back. the sources
+    // count accepted beats over the whole run
+    block_base = u_block.accepted;
+    vector_base = u_vector.accepted;
     u_denoised.expect_beats(0, frame_beats);
     u_block.start(0, 2 * frame_beats - 1);
     u_vector.start(0, frame_vectors);
@@ -1404,8 +1409,8 @@ module botley_mctf_tb;
       @(posedge clk_core_out);
     #0.2;
 
-    block_begun = u_block.accepted > frame_beats;
-    vector_begun = u_vector.accepted > frame_vectors;
+    block_begun = u_block.accepted - block_base > frame_beats;
+    vector_begun = u_vector.accepted - vector_base > frame_vectors;
     note($sformatf("hresetn at core cycle %0d: A's EOF taken at cycle %0d, A's last dn beat at %0d, B's SOF %s, B's mv_sof %s",
                    core_cycle, u_block.accept_cycle[frame_beats - 1], u_denoised.accept_cycle[frame_beats - 1],
                    block_begun ? $sformatf("taken at cycle %0d", u_block.accept_cycle[frame_beats]) : "not taken",
@@ -1555,8 +1560,10 @@ module botley_mctf_tb;
       "lock_drop": test_lock_drop();
       "pll_program": test_pll_program();
       "grain_cases": test_grain_cases();
-      "restart": test_restart();
-      "hresetn_restart": test_hresetn_restart();
+      "restart": begin
+        test_restart();
+        test_hresetn_restart();
+      end
       "strip_latency": test_strip_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

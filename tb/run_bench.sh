@@ -21,7 +21,7 @@ else
   runs=("+test=workload" "+test=backpressure +seed=1" "+test=edges" "+test=grain_cases" "+test=solver_reset"
         "+test=core_reset" "+test=fabric_reset" "+test=reset_phases +seed=3"
         "+test=lock_drop +pll_lock_drop_ns=6000 +pll_lock_drop_width_ps=1000" "+test=pll_program" "+test=restart"
-        "+test=hresetn_restart" "+test=strip_latency")
+        "+test=strip_latency")
   top=botley_mctf_tb
 fi
 

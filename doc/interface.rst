@@ -460,10 +460,12 @@ components of each beat to CLAMP_COUNT.
 The block takes the SOF beat and the ``mv_sof`` beat of a frame at the same rising edge,
 once it has taken the EOF beat and the last vector beat of the frame before (the vectors
 are counted from FRAME_SIZE) and both start beats wait at its ports. ``blk_ready`` and
-``mv_ready`` are low while a start beat waits and rise together for one cycle, so the start
-beats are taken 3 cycles after the later of the two end beats at the earliest. The
-reference fetch of the frame starts with them. Every other block beat waits for its
-pixel's prediction.
+``mv_ready`` are low while a start beat waits and rise together for one cycle. The block
+queues up to 32 vector beats ahead of its predictions. While that queue has room, the
+start beats are taken exactly 2 cycles after the later of them is first offered, which is
+3 cycles after the later end beat when both sources offer the start beat in the next
+cycle. The reference fetch of the frame starts with them. Every
+other block beat waits for its pixel's prediction.
 ``blk_ready`` may stay low before the last beat of a strip until at most 3 pixels of the
 strip before remain to be filtered, so while ``dn_ready`` is high the first denoised beat
 of every strip leaves within 18 cycles of the accepting handshake of its last input beat.

@@ -78,6 +78,7 @@
    "tb/mctf_tb_axi_checker.sv",
    "tb/mctf_tb_axi_memory.sv",
    "tb/mctf_tb_reset_checker.sv",
+   "tb/mctf_tb_start_checker.sv",
    "tb/mctf_tb_stream_sink.sv",
    "tb/mctf_tb_stream_source.sv",
    "tb/botley_mctf_tb.sv"

@@ -238,8 +238,10 @@ Second reading
      - Input port ``mv_sof`` on the first vector of a frame. The two start beats of a
        frame are taken at the same clock edge, and after every core reset both ingresses
        discard up to the start of the first frame that had begun on neither stream.
-     - ``core_reset``, ``fabric_reset``, ``lock_drop``, ``reset_phases`` (the rest of the
-       interrupted frame is sent and must be dropped, then a frame against the model),
+     - Start-beat checker in every run (the two start beats at one edge, and at their
+       stated cycle where the vector queue has room), ``core_reset``, ``fabric_reset``,
+       ``lock_drop``, ``reset_phases`` (the rest of the interrupted frame is sent and must
+       be dropped, then a frame against the model),
        ``restart`` (a reset as the vector ingress takes the next frame's first vector,
        then ``hresetn`` alone after a frame's last beat while the next frame's vectors are
        late)

@@ -61,6 +61,11 @@ module botley_mctf_tb;
   logic core_in_reset;
   assign core_in_reset = !core_rst_n || !hresetn || pll_reset_known || lock_drop_known || scan_mode;
 
+  // set once software has seen CORE_IN_RESET at 0 or a core access answered OKAY
+  logic core_seen_running = 1'b0;
+  always @(posedge core_in_reset)
+    core_seen_running = 1'b0;
+
   longint core_cycle = 0;
   always @(posedge clk_core_out)
     core_cycle <= core_cycle + 1;
@@ -210,6 +215,23 @@ module botley_mctf_tb;
     .blk_ready    (blk_ready),
     .mv_ready     (mv_ready),
     .dn_valid     (dn_valid)
+  );
+
+  mctf_tb_start_checker u_start_checker (
+    .enable           (!scan_mode),
+    .clk              (clk_core_out),
+    .cycle            (core_cycle),
+    .core_in_reset    (core_in_reset),
+    .core_seen_running(core_seen_running),
+    .blk_sof          (blk_data[20]),
+    .blk_eof          (blk_data[21]),
+    .blk_valid        (blk_valid),
+    .blk_ready        (blk_ready),
+    .mv_sof           (mv_sof),
+    .mv_valid         (mv_valid),
+    .mv_ready         (mv_ready),
+    .dn_valid         (dn_valid),
+    .dn_ready         (dn_ready)
   );
 
   // hclk starts off the reference edge so that the two drift
@@ -414,8 +436,10 @@ module botley_mctf_tb;
     start = $realtime;
     forever begin
       read_value(ADDR_PLL_STATUS, status);
-      if (status[0] && !status[1])
+      if (status[0] && !status[1]) begin
+        core_seen_running = !core_in_reset;
         break;
+      end
       if ($realtime - start > timeout_us * 1000.0) begin
         fatal($sformatf("core not out of reset after %0.1f us, PLL_STATUS %08h", timeout_us, status));
       end
@@ -506,6 +530,7 @@ module botley_mctf_tb;
                          expected, (written.response == RESPONSE_OKAY) ? "written just before" : "reset value"));
       end
       if (!answered && (written.response == RESPONSE_OKAY || read.response == RESPONSE_OKAY)) begin
+        core_seen_running = !core_in_reset;
         answered = 1;
         answered_time = $realtime;
         answered_data = read.rdata;
@@ -572,6 +597,12 @@ module botley_mctf_tb;
 
   task automatic note(input string message);
     $display("%t: %s", $realtime, message);
+  endtask
+
+  // the start timing check must meet frames that follow each other while streaming
+  task automatic expect_back_to_back_starts(input int baseline, input string what);
+    if (u_start_checker.back_to_back <= baseline)
+      fail($sformatf("%s: no frame start right behind the frame before was timed", what));
   endtask
 
   task automatic keep_remainder(input int beats);
@@ -670,15 +701,19 @@ module botley_mctf_tb;
 
   task automatic report_and_finish();
     int total;
+    if (u_start_checker.pairs == 0)
+      fail("no start beats taken, so the start checks never ran");
     total = errors + u_denoised.errors + u_memory.errors + u_ahb_checker.errors + u_axi_checker.errors
-            + u_reset_checker.errors;
+            + u_reset_checker.errors + u_start_checker.errors;
     $display("checked: %0d dn beats, %0d bursts (most outstanding %0d), %0d AHB transfers (%0d ERROR), %0d drains",
              u_denoised.received, u_memory.completed, u_axi_checker.most_outstanding, u_ahb_checker.transfers,
              u_ahb_checker.error_responses, u_axi_checker.drains);
+    $display("checked: %0d start pairs, %0d of them timed (%0d after an EOF, %0d back to back)", u_start_checker.pairs,
+             u_start_checker.timed, u_start_checker.timed_after_eof, u_start_checker.back_to_back);
     if (total != 0)
-      $display("errors: bench %0d, dn %0d (beats %0d to %0d), axi memory %0d, ahb %0d, axi %0d, reset %0d", errors,
-               u_denoised.errors, u_denoised.first_error, u_denoised.last_error, u_memory.errors,
-               u_ahb_checker.errors, u_axi_checker.errors, u_reset_checker.errors);
+      $display("errors: bench %0d, dn %0d (beats %0d to %0d), axi memory %0d, ahb %0d, axi %0d, reset %0d, start %0d",
+               errors, u_denoised.errors, u_denoised.first_error, u_denoised.last_error, u_memory.errors,
+               u_ahb_checker.errors, u_axi_checker.errors, u_reset_checker.errors, u_start_checker.errors);
     $display("FIGURE cycles %0d", core_cycle);
     if (total == 0)
       $display("BENCH PASS");
@@ -812,6 +847,7 @@ module botley_mctf_tb;
     logic [31:0] status;
     realtime start;
     int extra_blocks;
+    int back_to_back;
     load_case("limit");
     power_up();
     write_config();
@@ -852,8 +888,10 @@ module botley_mctf_tb;
     for (int i = 0; i < extra_blocks * VECTORS_PER_BLOCK; i++)
       u_vector.beats[frame_vectors + i] = u_vector.beats[i];
     write_config();
+    back_to_back = u_start_checker.back_to_back;
     start_frame(0, frame_blocks + extra_blocks);
     wait_frame(frame_timeout(frame_blocks + extra_blocks));
+    expect_back_to_back_starts(back_to_back, "frame and the next one's first blocks");
     watchdog_us = watchdog_us + 300.0;
     wait_irq(300.0, "FRAME_DONE after the reset in the solver");
     read_expect(ADDR_IRQ_STATUS, 32'h1 << IRQ_FRAME_DONE, 32'h1 << IRQ_FRAME_DONE, "FRAME_DONE");
@@ -1331,6 +1369,7 @@ module botley_mctf_tb;
     bit vector_first;
     string moment;
     longint start;
+    int back_to_back;
     load_case("restart");
     if (frames < 4) begin
       fail($sformatf("case %s has %0d frames, 4 needed", case_name, frames));
@@ -1366,6 +1405,7 @@ module botley_mctf_tb;
     note($sformatf("core reset as %s, %0d block beats and %0d vector beats taken, dn beat %0d", moment,
                    u_block.accepted, u_vector.accepted, u_denoised.next_index));
     u_denoised.expect_beats(frame_beats, 4 * frame_beats);
+    back_to_back = u_start_checker.back_to_back;
     pulse_core_reset(20.0);
 
     // the sources go on; software restores the configuration
@@ -1375,6 +1415,7 @@ module botley_mctf_tb;
     write_config();
     wait_frame(frame_timeout(3 * frame_blocks));
     wait_sources();
+    expect_back_to_back_starts(back_to_back, "frames after the core reset");
   endtask
 
   // hresetn alone after frame A, while B's vectors are late and B's block SOF may already be taken
@@ -1385,6 +1426,7 @@ module botley_mctf_tb;
     bit vector_begun;
     int block_base;
     int vector_base;
+    int back_to_back;
     letters = "ABCD";
     load_case("restart");
     if (frames < 4) begin
@@ -1435,6 +1477,7 @@ module botley_mctf_tb;
     // core registers again runs with their reset values
     note($sformatf("configuration restored at core cycle %0d, vectors of B on", core_cycle));
     u_vector.stop_index = 4 * frame_vectors;
+    back_to_back = u_start_checker.back_to_back;
 
     // each frame ends after the FRAME_DONE of the one before
     for (int f = first; f < 4; f++) begin
@@ -1451,6 +1494,7 @@ module botley_mctf_tb;
     end
     wait_frame(frame_timeout(4 * frame_blocks));
     wait_sources();
+    expect_back_to_back_starts(back_to_back, "frames after hresetn");
   endtask
 
   // gaps of the block source by position in the strip, off while the body figure is negative

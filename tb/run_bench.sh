@@ -17,7 +17,7 @@ else
   design=(rtl/*.sv)
   bench=(tb/mctf_tb_pkg.sv tb/mctf_tb_ahb_master.sv tb/mctf_tb_axi_memory.sv tb/mctf_tb_stream_source.sv
          tb/mctf_tb_stream_sink.sv tb/mctf_tb_ahb_checker.sv tb/mctf_tb_axi_checker.sv tb/mctf_tb_reset_checker.sv
-         tb/botley_mctf_tb.sv)
+         tb/mctf_tb_start_checker.sv tb/botley_mctf_tb.sv)
   runs=("+test=workload" "+test=backpressure +seed=1" "+test=edges" "+test=grain_cases" "+test=solver_reset"
         "+test=core_reset" "+test=fabric_reset" "+test=reset_phases +seed=3"
         "+test=lock_drop +pll_lock_drop_ns=6000 +pll_lock_drop_width_ps=1000" "+test=pll_program" "+test=restart"

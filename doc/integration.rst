@@ -10,14 +10,14 @@ the block. The ports and registers are specified in the Botley-MCTF interface, a
 floorplan, clocking and budgets are derived in the Botley-MCTF specification.
 
 The block is not signed off. Every figure below names the run that measured it. The latest
-hand-off is built from run 045, the top built from synthesis on the partition of run 044
-with the RTL frozen at commit 03f8308, at commit c9a9ffd (runs/045): the top's whole sign-off
-run gives SIGNOFF OPEN with 26 checks passing, with setup at SS (-2.6 ps at one end point),
-the port register skew at SS, the clock slew of one leaf net at TT and the partition's own
-verdict (OPEN) open. Release 1.0 (run 029, commit 4b7fd42) is the top of run 026 with the
+hand-off is built from run 046, the top built from synthesis on the partition of run 044
+with the RTL frozen at commit 590316c, at commit 8c4e1e7 (runs/046): the top's whole sign-off
+run gives SIGNOFF OPEN with 26 checks passing, with hold in ``shift`` at FF (-10.6 ps at 25 of
+the block ingress's port registers), the port register skew at every corner and the
+partition's own verdict (OPEN) open. Setup is met at every corner. Release 1.0 (run 029, commit 4b7fd42) is the top of run 026 with the
 partition of run 020, whose hand-off is run 027: SIGNOFF OPEN at both levels from ``make
 signoff``, and SIGNOFF FAIL at both from ``signoff run --release``. Figures that name runs
-016, 023, 026, 027 and 041 come from earlier databases and hand-offs and have not been
+016, 023, 026, 027, 041 and 045 come from earlier databases and hand-offs and have not been
 measured again.
 
 Hand-off views
@@ -285,11 +285,11 @@ partition, because the drops of the two levels add.
      - within the share, with the specification's figures for its memories added (sign-off
        ir at commit 8936371)
    * - top
-     - 045
-     - 1.182%
+     - 046
+     - 1.441%
      - 1.150%
      - within the 1.6% share, with the partition at 56.07 mW; VDDA 0.157% and VSSA 0.238% at
-       the PLL (sign-off ir at commit c9a9ffd). Both levels together: 1.54% VDD and 1.49% VSS
+       the PLL (sign-off ir at commit 8c4e1e7). Both levels together: 1.80% VDD and 1.49% VSS
        against 2%
    * - chip
      -
@@ -297,8 +297,8 @@ partition, because the drops of the two levels add.
      - not measured
      - needs the chip's own bumps and package
 
-Sign-off of the top's database of run 045 gives 138.88 mW for the block with the
-partition's own 56.07 mW of run 044 in it (at commits c9a9ffd and 8936371); the partition's
+Sign-off of the top's database of run 046 gives 139.16 mW for the block with the
+partition's own 56.07 mW of run 044 in it (at commits 8c4e1e7 and 8936371); the partition's
 figure adds the specification's memory figures (15.8 mW) to its Liberty power. Release 1.0
 read 122.90 mW and 40.19 mW (commit 4b7fd42) without them. The IR and power figures rest on the typical-only SRAM
 views and the macro figures given for IR analysis, so they are estimates.
@@ -341,33 +341,33 @@ arrival. The hand-off's ``botley_mctf_clocks.txt`` holds these figures, with the
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Mean register arrival after the pin (ps, run 045)
+   * - Mean register arrival after the pin (ps, run 046)
      - SS
      - TT
      - FF
    * - ``clk_core`` registers after ``clk_core_out``
-     - 163.2
-     - 120.7
-     - 97.4
+     - 180.1
+     - 136.3
+     - 111.7
    * - ``hclk`` registers after ``hclk``
      - 121.8
-     - 92.0
-     - 74.9
+     - 91.6
+     - 74.3
    * - registers after ``scan_clk``, in ``shift``
-     - 603.9
-     - 450.1
-     - 363.3
+     - 637.2
+     - 476.5
+     - 385.0
 
 Both clock muxes are AO22 cells selected by the static ``scan_mode``. ``u_core_clock_mux``
 stands just east of the PLL's halo and passes ``u_pll/clk_out`` or ``scan_clk`` into the
 core tree and to ``clk_core_out``. ``u_fabric_clock_mux`` passes ``hclk`` or ``scan_clk``
 into the fabric tree. In ``shift`` the fabric tree is about 450 ps shorter than the core's.
 
-The clock trees of run 045 miss the specification's limits at the top (scripts/targets.sh).
-The ``clk_core`` insertion delay is 555.6 ps against 350 ps and its skew 163.9 ps against
-30 ps (run 041: 570.5 and 163.1 ps); the ``hclk`` insertion delay, 169.1 ps, and skew, 23.0
+The clock trees of run 046 miss the specification's limits at the top (scripts/targets.sh).
+The ``clk_core`` insertion delay is 569.3 ps against 350 ps and its skew 162.5 ps against
+30 ps (run 045: 555.6 and 163.9 ps); the ``hclk`` insertion delay, 160.2 ps, and skew, 15.7
 ps, are met. The lag of the ``clk_core`` registers behind ``clk_core_out`` in the table above
-is about 100 ps longer than in run 041's hand-off (62.1, 44.3 and 34.4 ps); the cause has not
+is about 115 ps longer than in run 041's hand-off (62.1, 44.3 and 34.4 ps); the cause has not
 been read.
 
 Resets
@@ -426,8 +426,8 @@ Scan
 
 Scan is full scan in 16 chains, stitched by location after placement. ``scan_in[7:0]`` and
 ``scan_out[7:0]`` serve the top's chains and ``scan_in[15:8]`` and ``scan_out[15:8]`` the
-partition's. The lengths were traced through the final netlists of the top (run 045) and
-the partition (run 044) in the hand-off of run 045.
+partition's. The lengths were traced through the final netlists of the top (run 046) and
+the partition (run 044) in the hand-off of run 046.
 
 .. list-table::
    :header-rows: 1
@@ -444,17 +444,17 @@ the partition (run 044) in the hand-off of run 045.
    * - 1, 2, 3 and 4
      - top
      - 1,342
-     - 2, 4, 2 and 6
+     - 6, 4, 4 and 4
    * - 7
      - top
-     - 1,341
+     - 1,335
      - 0
    * - 8 to 15
      - partition
      - 1,217
      - 0
 
-The 20,471 scan flops of both netlists all lie on the chains. Each chain starts and ends on
+The 20,465 scan flops of both netlists all lie on the chains. Each chain starts and ends on
 a flop of the core clock. A shift at 200 MHz loads the longest chain in 1,342 cycles, 6.7 us.
 
 ``scan_mode`` is static and high for the whole test. It selects ``scan_clk`` in both clock
@@ -465,8 +465,8 @@ as in the start-up order.
 
 Where a chain steps between a core flop and a fabric flop, the two trees carry
 ``scan_clk`` with different delays. A lockup latch (DLLx1, named ``scan_lockup_*``) sits at
-each such step, open while the launching flop's clock is low: 14 on chains 1 to 4 in run
-045, and no step without one. The partition has one clock and no steps.
+each such step, open while the launching flop's clock is low: 18 on chains 1 to 4 in run
+046, and no step without one. The partition has one clock and no steps.
 
 The register bridge's core side (``u_reg_bridge/u_core``: ``reg_addr``, ``reg_wdata``,
 ``reg_write`` and the request synchronizer) takes the fabric's outputs across the two trees.

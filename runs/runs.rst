@@ -478,3 +478,13 @@ macros).
      - none (22.06%)
      - none after the ECO stage's route
      - 21,774 after synthesis
+   * - 046_top_start_beats
+     - 590316c (RTL and flow), 8c4e1e7 (sign-off)
+     - top
+     - synthesis to GDS on the partition of run 044, RTL with a frame's start beats taken together
+     - +11.6 ECO stage; SIGNOFF_SETUP
+     - 0.0 ECO stage
+     - -2.3 ECO stage (11 end points); SIGNOFF_HOLD
+     - none (22.03%)
+     - none after the ECO stage's route
+     - 21,780 after synthesis

@@ -1,23 +1,23 @@
 name,figure,value
-botley_mctf,bench_cycles,24090
+botley_mctf,bench_cycles,24093
 botley_mctf,bench_samples_per_kcycle,1000
-botley_mctf,bench_steady_end_ns,20282
-botley_mctf,bench_steady_start_ns,4769
+botley_mctf,bench_steady_end_ns,20284
+botley_mctf,bench_steady_start_ns,4770
 botley_mctf,bench_strip_latency_cycles,15
 botley_mctf,bench_strip_latency_with_gaps_cycles,18
-botley_mctf,cell_area_um2,10960.9
+botley_mctf,cell_area_um2,11052.3
 botley_mctf,core_area_um2,68545.1
 botley_mctf,die_area_um2,69704.1
-botley_mctf,excepted_endpoints,280
+botley_mctf,excepted_endpoints,288
 botley_mctf,exceptions,18
-botley_mctf,hold_slack_ns,0.003088
+botley_mctf,hold_slack_ns,-0.010553
 botley_mctf,max_delays_ns,8.34175
 botley_mctf,period_ns,6.734
-botley_mctf,power_mw,138.881
-botley_mctf,setup_slack_ns,-0.002593
-botley_mctf,synth_cells,74668
-botley_mctf,timed_endpoints,46156
-botley_mctf,wire_length_um,657109
+botley_mctf,power_mw,139.162
+botley_mctf,setup_slack_ns,0.006496
+botley_mctf,synth_cells,74690
+botley_mctf,timed_endpoints,46140
+botley_mctf,wire_length_um,658728
 mctf_grain,bench_cycles,24090
 mctf_grain,bench_samples_per_kcycle,1000
 mctf_grain,bench_steady_end_ns,20282

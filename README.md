@@ -15,19 +15,20 @@ The design is not signed off. Release 1.0 (tag `v1.0`, runs/029) is the top of r
 the partition of run 020: `make signoff` at commit 4b7fd42 gives SIGNOFF OPEN at both levels,
 and `signoff run --release` gives SIGNOFF FAIL at both levels.
 
-The RTL is frozen at commit 03f8308, which mends four faults of the first freeze in the top's
-ingresses, strip pacing and fabric registers (doc/specification.rst, section RTL freeze). The
-partition's RTL is unchanged. Both levels were laid out again from their sources with the
-flow as it stands, with no ECO script or metal change of their own: the partition as run 044
-(runs/044), which repeats run 036's figures exactly, and the top as run 045 (runs/045), from
-synthesis on run 044's views.
+The RTL is frozen at commit 590316c, which mends five faults of the first freeze in the top's
+ingresses, strip pacing and fabric registers (specification, section RTL freeze). The
+partition's RTL is unchanged. Both levels are laid out from their sources with the flow as it
+stands, with no ECO script, patch or metal change of their own: the partition as run 044
+(runs/044), which repeats run 036's figures exactly, and the top as run 046 (runs/046), from
+synthesis on run 044's views after the last ingress mend.
 
 The whole sign-off run of the partition at commit 8936371 gives SIGNOFF OPEN with 25 checks
 passing: setup at SS -6.5 ps on 4 end points and one register clock pin at 66.0 ps of clock
-slew at TT stand in `signoff/pending`. The whole sign-off run of the top at commit c9a9ffd on
-run 045 gives SIGNOFF OPEN with 26 checks passing: setup at SS -2.6 ps at one end point, port
-register skew at SS 57.0 ps against 42.1 ps, clock slew at TT 109.0 ps on one leaf net of 12
-registers, and the levels check (the partition is OPEN) stand in `signoff/pending`. Both drop
+slew at TT stand in `signoff/pending`. The whole sign-off run of the top at commit 8c4e1e7 on
+run 046 gives SIGNOFF OPEN with 26 checks passing: hold in shift at FF -10.6 ps at 25 of the
+block ingress's port registers, port register skew 103.7, 75.3 and 59.2 ps at SS, TT and FF
+against 42.1 ps, and the levels check (the partition is OPEN) stand in `signoff/pending`.
+Setup is met at every corner (+6.5 ps at SS). Both drop
 analyses add the specification's figures for the memories. The table gives each target with
 the latest measured figure, the commit whose files produced it and the run that measured it;
 `signoff/pending` lists every open item.
@@ -35,27 +36,27 @@ the latest measured figure, the commit whose files produced it and the run that 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | clk_core setup at SS, partition, routed | met | -6.5 ps (4 of 20,251 end points, worst cfg_addr[1] to u_regs/pivot_min[26]) with the ECO stage's capture clock step (the stage's own figure -4.1 ps), on run 044 as on run 036; -39.5 ps (104 end points) in release 1.0 | whole sign-off runs at 8936371, runs/044, and at b318ffe, runs/036; 84f6d78, runs/020 |
-| clk_core setup at SS, top, routed | met | -2.6 ps at 1 of 22,964 end points (g_bank[9]'s rd_out[32] to u_predict/reference[1].u_read/samples[122]) on run 045, met at TT (+92.2 ps) and FF; -3.5 ps on run 041 (the first freeze's RTL); -112.3 ps in release 1.0 | whole sign-off run at c9a9ffd, runs/045; at 7cca13b, runs/041 |
-| hold at FF, func | met | met at both levels (top +7.8 ps at FF on run 045; partition +12.6 ps at FF) | whole sign-off runs, runs/045 and runs/044 |
-| hold in shift | met | met at the top at every corner on run 045 (+3.1 ps at FF, axi_rdata[10] to u_fetcher/u_writer/g_group[3].g_slot[0].above_data[10]); run 041 read -6.2 ps at 16 end points. The register bridge's fabric-to-core D pins are not timed in shift (shift constraints, with the proof); the chains step between trees through 14 lockup latches (hand-off of run 045) | whole sign-off run at c9a9ffd, runs/045 |
-| flat timing across the levels | met | func setup -15.0 ps at SS at 6 end points, five of them the block ingress's beat registers fed from blk_data (worst beat_data[3]), where the top's sign-off reads +6.4 ps: the flat run counts the input budget from a clock arrival 21.4 ps later (506.2 against 484.8 ps), since its mean arrival also takes the partition's registers; func hold +2.9 ps, shift hold +2.9 ps and shift setup met; boundary paths +62.1 and +2.9 ps | scripts/flat_timing.sh, runs/045 |
+| clk_core setup at SS, top, routed | met | +6.5 ps on run 046 (axi_rdata[239] to the fetch writer's slot_data[47]), +101.4 ps at TT and +147.7 ps at FF; -2.6 ps on run 045 (the RTL before the last ingress mend); -112.3 ps in release 1.0 | whole sign-off run at 8c4e1e7, runs/046; at c9a9ffd, runs/045 |
+| hold at FF, func | met | met at both levels (top +1.6 ps at FF on run 046, blk_data[21] to the block ingress's beat_data[21]; partition +12.6 ps at FF) | whole sign-off runs, runs/046 and runs/044 |
+| hold in shift | met | -10.6 ps at FF at 25 end points on run 046, all the block ingress's port registers fed from blk_data (worst beat_data[21]); met at SS and TT. The flow repairs hold in func only, and the ECO stage gave 16 of these registers a later clock for setup. Run 045 met it (+3.1 ps at FF). The register bridge's fabric-to-core D pins are not timed in shift (shift constraints, with the proof); the chains step between trees through 18 lockup latches (hand-off of run 046) | whole sign-off run at 8c4e1e7, runs/046 |
+| flat timing across the levels | met | func setup -6.7 ps at SS at 55 end points (worst axi_rdata[239] to the fetch writer's slot_data[47]): the flat run counts the input budget from a clock arrival 13.2 ps later than the top's sign-off (510.5 against 497.3 ps), since its mean arrival also takes the partition's registers; shift hold -1.9 ps at 10 end points (the block ingress's port registers, as at sign-off); func hold +4.2 ps and shift setup met; boundary paths +49.3 and +18.1 ps | scripts/flat_timing.sh, runs/046 |
 | partition routing | clean on M2 to M6 | no violation; LVS and DRC pass (run 044, as run 036). Runs 012 to 032 left one to four M3 violations in the lane channel beside the power via stacks, which runs/036 relieved in global placement | whole sign-off runs at 8936371, runs/044, and at b318ffe, runs/036 |
-| top routing | clean on M1 to M7 | run 045: detailed route clean after six iterations and the ECO stage's route clean after eight; sign-off routing, DRC, LVS and macros pass | whole sign-off run at c9a9ffd, runs/045 |
+| top routing | clean on M1 to M7 | run 046: detailed route and the ECO stage's route each clean after eight iterations; sign-off routing, DRC, LVS and macros pass | whole sign-off run at 8c4e1e7, runs/046 |
 | sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; slack (-6.5 ps) and clocks (one register clock pin at 66.0 ps at TT) open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | 8936371 on the layout of runs/044; 4b7fd42, runs/029 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, grid, drc, lvs, routing, macros, electrical, rtl, gatesim, mutants and ir among them; slack (setup -2.6 ps), clocks (port register skew 57.0 ps at SS, clock slew 109.0 ps at TT at 12 pins of one leaf net) and levels (the partition's OPEN) open. Release 1.0: `make signoff` SIGNOFF OPEN, 25 pass | c9a9ffd on the layout of runs/045; 4b7fd42, runs/029 |
-| SLVT share | at most 25% of cells | top 1.6%, partition 0%, both 0.9% | scripts/targets.sh, runs/045 |
-| clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 555.6 ps, skew 163.9 ps, port skew 92.1 ps (570.5, 163.1 and 121.3 ps on run 041); sign-off's port register skew 57.0 ps at SS against its 42.1 ps, met at TT and FF; clock slew at TT 109.0 ps at the 12 registers of one leaf net (clknet_3_2_0 of reference 0's row 0 column 0 luma clock); partition skew 81.7 ps, port skew 42.7 ps, one clock pin over 60 ps at TT (66.0 ps); between the levels 166.4 ps; hclk 169.1 ps and 23.0 ps | scripts/targets.sh and the whole sign-off runs, runs/045 and runs/044 |
-| PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/045 |
-| flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on run 045's placement (judged at the start); 58.7% on the final layout (reported) | doc/specification.rst (RTL freeze), floorplan check and scripts/targets.sh, runs/045 |
-| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.182% VDD, 1.150% VSS, 0.157% VDDA, 0.238% VSSA (run 045, the partition counted at 56.07 mW); partition 0.36% VDD, 0.34% VSS; 1.54% VDD and 1.49% VSS in all. Both levels add the specification's memory figures | sign-off ir at c9a9ffd, runs/045; at 8936371, runs/044 |
-| power, sustained workload | reported | top 138.88 mW with the partition at 56.07 mW, which adds the specification's memory figures (15.8 mW) (estimates: typical-only SRAM views) | whole sign-off runs at c9a9ffd, runs/045, and at 8936371, runs/044 |
-| strip latency | at most 18 cycles | 15 cycles at the raster rate (`workload`), 18 cycles at most with gaps in the block source (`strip_latency`, 12 frames) | sign-off bench check at 8936371 |
-| throughput | at least 999 samples per 1000 cycles | 1000 | sign-off bench check at 8936371 |
-| coverage | 90% of lines and branches | pass at both levels | sign-off runs at 8936371 |
-| mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels; survivors in signoff/pending | sign-off runs at 8936371 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, grid, drc, lvs, routing, macros, electrical, rtl, gatesim, mutants and ir among them; slack (hold in shift -10.6 ps at FF), clocks (port register skew 103.7 ps at SS) and levels (the partition's OPEN) open. Release 1.0: `make signoff` SIGNOFF OPEN, 25 pass | 8c4e1e7 on the layout of runs/046; 4b7fd42, runs/029 |
+| SLVT share | at most 25% of cells | top 1.4%, partition 0%, both 0.8% | scripts/targets.sh, runs/046 |
+| clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 569.3 ps, skew 162.5 ps, port skew 147.8 ps (555.6, 163.9 and 92.1 ps on run 045); sign-off's port register skew 103.7, 75.3 and 59.2 ps at SS, TT and FF against its 42.1 ps, after the ECO stage delayed the clocks of 83 registers that failed setup, most of them port registers; clock slew met at the top; partition skew 81.7 ps, port skew 42.7 ps, one clock pin over 60 ps at TT (66.0 ps); between the levels 132.5 ps; hclk 160.2 ps and 15.7 ps | scripts/targets.sh and the whole sign-off runs, runs/046 and runs/044 |
+| PLL halo and clock-out load | halo empty, at most 12 fF | no cell and no foreign wire in the halo (routing blockage on M1 to M7); load 0.9 fF | scripts/targets.sh and the floorplan check, runs/046 |
+| flat utilization | 53% at the start | 53.5% for the frozen RTL's synthesized area over the built core; 55.7% on run 046's placement (judged at the start); 58.8% on the final layout (reported) | specification (RTL freeze), floorplan check and scripts/targets.sh, runs/046 |
+| static IR drop | 1.6% top, 0.4% partition, 2% in all | top 1.441% VDD, 1.150% VSS, 0.157% VDDA, 0.238% VSSA (run 046, the partition counted at 56.07 mW); partition 0.36% VDD, 0.34% VSS; 1.80% VDD and 1.49% VSS in all. Both levels add the specification's memory figures | sign-off ir at 8c4e1e7, runs/046; at 8936371, runs/044 |
+| power, sustained workload | reported | top 139.16 mW with the partition at 56.07 mW, which adds the specification's memory figures (15.8 mW) (estimates: typical-only SRAM views) | whole sign-off runs at 8c4e1e7, runs/046, and at 8936371, runs/044 |
+| strip latency | at most 18 cycles | 15 cycles at the raster rate (`workload`), 18 cycles at most with gaps in the block source (`strip_latency`, 12 frames) | sign-off bench check at 9a4128e |
+| throughput | at least 999 samples per 1000 cycles | 1000 | sign-off bench check at 9a4128e |
+| coverage | 90% of lines and branches | pass at both levels | sign-off runs at 9a4128e |
+| mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels (top 28 of 30 and 17 of 20, partition 26 of 30 and 18 of 20); survivors in signoff/pending | sign-off runs at 9a4128e |
 | hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | pass on the hand-off of run 045 (built at c9a9ffd): 21 files, GDS check pass; the owner's load passes (533 of 533 pins, supplies, port setup +73.7 ps at SS, port hold +26.4 ps at FF), the partition's clock edge at the top's driver passes (28.5, 14.0 and 9.4 ps against 35, 25 and 19 ps), Liberty against flat 19.3 ps at SS, 15.4 ps at TT and 14.1 ps at FF, largest on the scan outputs' clock-to-output arcs (run 041 read 20.4 ps at SS, which failed). The self-test on this hand-off fails the check on a missing pin, a missing arc and a slow clock pin, as it must | make handoff (scripts/handoff.sh), handoff-check and handoff-check-selftest, runs/045 |
-| four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh at 03f8308 |
-| scan shift | every chain shifts | all 8 partition chains (9 checks, runs/044) and all 16 at the top (20 checks, runs/045) on the final netlists | scripts/scan_shift.sh, runs/044 and runs/045 |
+| four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh at 590316c |
+| scan shift | every chain shifts | all 8 partition chains (9 checks, runs/044) and all 16 at the top (20 checks, runs/046) on the final netlists | scripts/scan_shift.sh, runs/044 and runs/046 |
 
 Neither level is signed off. Both levels' finish stages run the ECO stage (flow/scripts/route_eco.tcl,
 runs/026, runs/030 and runs/032): it reads the constraints again on its extracted wires and
@@ -84,7 +85,7 @@ were taken back; run 034 tried the budget step in the top's tree stage, which ad
 buffers on scan paths and stalled the next stage's repair, and it was not kept.
 
 The picture (runs/layout.png, scripts/layout_picture.py) is the top's final layout of run
-045, cells coloured by unit with the memories, the partition and the PLL as dark blocks and
+046, cells coloured by unit with the memories, the partition and the PLL as dark blocks and
 the routing on M4 and above drawn faintly beneath.
 
 ## Layout of the repository

@@ -486,8 +486,8 @@ from ``scan_clk``, and the AHB ports count from the fabric registers' copy of ``
 clock.
 
 The slack is the hand-off check's, with the chip netlist timed against the Liberty views
-(run 023): setup at SS and hold at FF. On the views of run 045 the worst port slack is
-+73.7 ps for setup at SS and +26.4 ps for hold at FF; the slack of each port group was not
+(run 023): setup at SS and hold at FF. On the views of run 046 the worst port slack is
++71.5 ps for setup at SS and +21.5 ps for hold at FF; the slack of each port group was not
 tabulated again.
 
 .. list-table::
@@ -573,25 +573,26 @@ Status
    :header-rows: 1
    :widths: 40 60
 
-   * - Check (run 045's hand-off, built at commit c9a9ffd)
+   * - Check (run 046's hand-off, built at commit 8c4e1e7)
      - Result
-   * - GDS, the top of run 045 with the partition of run 044 merged
+   * - GDS, the top of run 046 with the partition of run 044 merged
      - pass. The merged partition has the shapes and instances of its own GDS.
    * - abstract in a chip, every pin on its side and layer
      - pass, 533 of 533: west 69 (M4), north 305 (M5), east 34 (M4), south 125 (M5)
    * - supplies VDD, VSS, VDDA and VSSA on M8 and M9 and connected
      - pass
    * - port setup at SS, port hold at FF
-     - +73.7 ps and +26.4 ps (run 041: +62.2 ps and +22.4 ps)
+     - +71.5 ps and +21.5 ps (run 045: +73.7 ps and +26.4 ps)
    * - the partition's clock edge at the top's driver of its pin
-     - pass: 28.5, 14.0 and 9.4 ps at SS, TT and FF against the views' 35, 25 and 19 ps
+     - pass: 28.5, 13.9 and 9.2 ps at SS, TT and FF against the views' 35, 25 and 19 ps
    * - Liberty against flat timing, largest difference
-     - pass against 20 ps: 19.3 ps at SS, 15.4 ps at TT and 14.1 ps at FF over 3,264 arcs.
-       The largest are the scan outputs' clock-to-output arcs (``scan_out[8]``, ``[15]`` and
-       ``[10]``), where the view is later than flat timing; setup and hold arcs differ by at
-       most 7.6 and 8.5 ps at SS (run 041: 20.4 ps at SS, which failed)
+     - fail against 20 ps: 20.5 ps at SS (17.7 ps at TT and 16.4 ps at FF pass) over 3,264
+       arcs. The largest are the partition's scan outputs' clock-to-output arcs
+       (``scan_out[15]``, ``[8]`` and ``[11]``), where the view is later than flat timing;
+       setup and hold arcs differ by at most 5.2 and 6.1 ps at SS (run 045: 19.3 ps at SS,
+       which passed). The cause has not been read
    * - scan chains traced
-     - 16 of 16, 20,471 flops, 14 lockup latches
+     - 16 of 16, 20,465 flops, 18 lockup latches
    * - self-test of the owner's check
      - pass on this hand-off: the check fails on the abstract without ``blk_valid``, on the
        SS view without its setup arcs and on a partition clock pin edge of 999 ps

@@ -73,6 +73,38 @@ The ECO stage ended with setup met on its own extraction and hold missed by up t
 11 end points, all of them the block ingress's port registers. Of the 83 registers whose capture clock it delayed, 60 are the fetch writer's slot and above
 registers fed from ``axi_rdata`` and 16 the block ingress's ``beat_data`` and ``beat_valid``.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/botley_mctf.toml -j 8 --record`` at commit 8c4e1e7 on this database, with
+the partition's whole run of commit 8936371 (run 044) beside it::
+
+    OPEN  slack        47 of 48 items passed
+          fail hold/shift/FF: -0.010553 ns (at least 0), blk_data[21] to u_filter/u_blk_ingress/
+          beat_data[21]$_DFF_P_/D; 25 of 22943 endpoints miss, by 0.1667 ns in all
+    OPEN  clocks       13 of 16 items passed
+          fail port_skew/func/SS/clk_core: 0.10366 ns (at most 0.042087), u_fetcher/u_writer/
+          g_group[0].g_slot[2].above_data[28]$_DFF_P_/CLK at 0.5693, mean 0.4656; 522 of 1251
+          port registers over
+          (TT 0.075266 ns, 177 over; FF 0.059213 ns, 5 over)
+    PASS  ir           4 of 4: VDD 1.4413 %, VSS 1.15 %, VDDA 0.157 %, VSSA 0.23829 % (at most 1.6)
+    OPEN  levels       0 of 1: build/signoff/mctf_grain/report.json says OPEN, but changed since:
+          rtl/botley_mctf.sv, rtl/mctf_blk_ingress.sv, rtl/mctf_filter_path.sv, rtl/mctf_mv_ingress.sv
+    SIGNOFF OPEN botley_mctf (not signed off): 26 passed; open: slack, clocks, levels
+
+Setup is met at every corner: +6.5 ps at SS (``axi_rdata[239]`` to the fetch writer's
+``slot_data[47]``), +101.4 ps at TT and +147.7 ps at FF, and +1.89 ns in ``shift``. Func hold is
+met at every corner, +1.6 ps at FF at ``beat_data[21]``. Clock slew passes (51.8 ps at TT), so
+run 045's slow leaf net is gone. Power is 139.16 mW with the partition at its own run's
+56.07 mW.
+
+Two misses are the price of the ECO stage's capture clock step. It delayed the clocks of 76
+port registers for setup, so port register skew rose from 57.0 ps at SS (run 045) to 103.7
+ps and now also misses at TT and FF. The 16 of the block ingress's port registers among them
+lost the same time from their input hold, which the flow repairs in func only, and hold in
+``shift`` at FF misses by up to 10.6 ps there. The levels check reads the partition's run of
+8936371 as older than the top-level RTL that its bench includes.
+
 Project checks
 --------------
 
@@ -91,3 +123,30 @@ Project checks
 - ``make floorplan-check`` on this placement: 0 failures, flat utilization at the start 55.7%.
 - ``scripts/four_state.sh`` at 590316c: 21 of 21.
 - The layout picture runs/layout.png is this run's final DEF.
+
+Hand-off
+--------
+
+``scripts/handoff.sh`` on this database and run 044's (built from commit 8c4e1e7): 21 files, GDS
+check pass. ``make handoff-check`` fails::
+
+    533 of 533 signal pins on their sides: west 69 (M4), north 305 (M5), east 34 (M4), south 125 (M5)
+    port setup slack at slow is 71.5 ps; port hold slack at fast is 21.5 ps
+    partition clock edge slow / typical / fast: pass, 28.46 / 13.91 / 9.22 ps against 35 / 25 / 19 ps
+    liberty against flat slow: FAIL, compare: fail, largest difference 20.5 ps over 3264 arcs
+    liberty against flat typical: compare: pass, largest difference 17.7 ps over 3264 arcs
+    liberty against flat fast: compare: pass, largest difference 16.4 ps over 3264 arcs
+    handoff check: fail
+
+The largest differences are the clock-to-output arcs of the partition's ``scan_out[15]``
+(20.5 ps), ``[8]`` (19.3 ps) and ``[11]`` (17.8 ps), with the view later than flat timing, as
+in run 041 (20.4 ps) and run 045 (19.3 ps, a pass). Setup and hold arcs differ by at most 5.2
+and 6.1 ps at SS. The cause was not read; the miss stands in pending row handoff_check.
+``make handoff-check-selftest`` fails the check on the abstract without ``blk_valid``, on the SS
+view without its setup arcs and on a partition clock pin edge of 999 ps, as it must. Chains:
+16 of 16 traced, 20,465 flops, 18 lockup latches on chains 1 to 4 (``botley_mctf_scan.txt``).
+The ``clk_core`` registers lag ``clk_core_out`` by 180.1, 136.3 and 111.7 ps at SS, TT and FF
+(``botley_mctf_clocks.txt``; run 045: 163.2, 120.7 and 97.4 ps).
+
+Not run on this layout: the partition's whole sign-off run again with the new top-level RTL
+in its bench (its function checks pass at 9a4128e: bench, coverage and mutants).

@@ -481,10 +481,10 @@ macros).
    * - 046_top_start_beats
      - 590316c (RTL and flow), 8c4e1e7 (sign-off)
      - top
-     - synthesis to GDS on the partition of run 044, RTL with a frame's start beats taken together
-     - +11.6 ECO stage; SIGNOFF_SETUP
+     - synthesis to GDS on the partition of run 044, a frame's start beats taken together; sign-off OPEN, hand-off
+     - +11.6 ECO stage; +6.5 sign-off
      - 0.0 ECO stage
-     - -2.3 ECO stage (11 end points); SIGNOFF_HOLD
+     - -2.3 ECO stage (11 end points); +1.6 sign-off at FF, -10.6 in shift
      - none (22.03%)
      - none after the ECO stage's route
      - 21,780 after synthesis

@@ -54,7 +54,7 @@ the latest measured figure, the commit whose files produced it and the run that 
 | throughput | at least 999 samples per 1000 cycles | 1000 | sign-off bench check at 9a4128e |
 | coverage | 90% of lines and branches | pass at both levels | sign-off runs at 9a4128e |
 | mutants | 85% of 30 and 70% of 20 in control caught | pass at both levels (top 28 of 30 and 17 of 20, partition 26 of 30 and 18 of 20); survivors in signoff/pending | sign-off runs at 9a4128e |
-| hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | pass on the hand-off of run 045 (built at c9a9ffd): 21 files, GDS check pass; the owner's load passes (533 of 533 pins, supplies, port setup +73.7 ps at SS, port hold +26.4 ps at FF), the partition's clock edge at the top's driver passes (28.5, 14.0 and 9.4 ps against 35, 25 and 19 ps), Liberty against flat 19.3 ps at SS, 15.4 ps at TT and 14.1 ps at FF, largest on the scan outputs' clock-to-output arcs (run 041 read 20.4 ps at SS, which failed). The self-test on this hand-off fails the check on a missing pin, a missing arc and a slow clock pin, as it must | make handoff (scripts/handoff.sh), handoff-check and handoff-check-selftest, runs/045 |
+| hand-off and the owner's check | the owner's load passes and each Liberty arc is within 20 ps of flat timing | fails on the hand-off of run 046 (built at 8c4e1e7): 21 files, GDS check pass; the owner's load passes (533 of 533 pins, supplies, port setup +71.5 ps at SS, port hold +21.5 ps at FF) and the partition's clock edge at the top's driver passes (28.5, 13.9 and 9.2 ps against 35, 25 and 19 ps), but Liberty against flat reads 20.5 ps at SS against 20 ps (17.7 ps at TT and 16.4 ps at FF pass), on the partition's scan outputs' clock-to-output arcs (run 045's hand-off read 19.3 ps and passed). The self-test on this hand-off fails the check on a missing pin, a missing arc and a slow clock pin, as it must | make handoff (scripts/handoff.sh), handoff-check and handoff-check-selftest, runs/046 |
 | four-state reset | no control output unknown after reset | 21 of 21 checks pass | scripts/four_state.sh at 590316c |
 | scan shift | every chain shifts | all 8 partition chains (9 checks, runs/044) and all 16 at the top (20 checks, runs/046) on the final netlists | scripts/scan_shift.sh, runs/044 and runs/046 |
 

@@ -148,5 +148,7 @@ view without its setup arcs and on a partition clock pin edge of 999 ps, as it m
 The ``clk_core`` registers lag ``clk_core_out`` by 180.1, 136.3 and 111.7 ps at SS, TT and FF
 (``botley_mctf_clocks.txt``; run 045: 163.2, 120.7 and 97.4 ps).
 
-Not run on this layout: the partition's whole sign-off run again with the new top-level RTL
-in its bench (its function checks pass at 9a4128e: bench, coverage and mutants).
+The partition's whole sign-off run was repeated at commit 8c4e1e7, with the top-level RTL of
+590316c in its bench: SIGNOFF OPEN, 26 pass, with the same open rows as at 8936371 (setup at SS
+-6.5 ps at 4 end points, one clock pin at 66.0 ps at TT). The top's levels check above ran
+before it and read the older run.

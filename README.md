@@ -22,7 +22,7 @@ stands, with no ECO script, patch or metal change of their own: the partition as
 (runs/044), which repeats run 036's figures exactly, and the top as run 046 (runs/046), from
 synthesis on run 044's views after the last ingress mend.
 
-The whole sign-off run of the partition at commit 8936371 gives SIGNOFF OPEN with 25 checks
+The whole sign-off run of the partition at commit 8c4e1e7 (as at 8936371) gives SIGNOFF OPEN with 26 checks
 passing: setup at SS -6.5 ps on 4 end points and one register clock pin at 66.0 ps of clock
 slew at TT stand in `signoff/pending`. The whole sign-off run of the top at commit 8c4e1e7 on
 run 046 gives SIGNOFF OPEN with 26 checks passing: hold in shift at FF -10.6 ps at 25 of the
@@ -42,7 +42,7 @@ the latest measured figure, the commit whose files produced it and the run that 
 | flat timing across the levels | met | func setup -6.7 ps at SS at 55 end points (worst axi_rdata[239] to the fetch writer's slot_data[47]): the flat run counts the input budget from a clock arrival 13.2 ps later than the top's sign-off (510.5 against 497.3 ps), since its mean arrival also takes the partition's registers; shift hold -1.9 ps at 10 end points (the block ingress's port registers, as at sign-off); func hold +4.2 ps and shift setup met; boundary paths +49.3 and +18.1 ps | scripts/flat_timing.sh, runs/046 |
 | partition routing | clean on M2 to M6 | no violation; LVS and DRC pass (run 044, as run 036). Runs 012 to 032 left one to four M3 violations in the lane channel beside the power via stacks, which runs/036 relieved in global placement | whole sign-off runs at 8936371, runs/044, and at b318ffe, runs/036 |
 | top routing | clean on M1 to M7 | run 046: detailed route and the ECO stage's route each clean after eight iterations; sign-off routing, DRC, LVS and macros pass | whole sign-off run at 8c4e1e7, runs/046 |
-| sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; slack (-6.5 ps) and clocks (one register clock pin at 66.0 ps at TT) open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | 8936371 on the layout of runs/044; 4b7fd42, runs/029 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass at 8c4e1e7 with the top-level RTL of 590316c in its bench (25 at 8936371); slack (-6.5 ps) and clocks (one register clock pin at 66.0 ps at TT) open. Release 1.0: `make signoff` SIGNOFF OPEN, 24 pass | 8c4e1e7 and 8936371 on the layout of runs/044; 4b7fd42, runs/029 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, grid, drc, lvs, routing, macros, electrical, rtl, gatesim, mutants and ir among them; slack (hold in shift -10.6 ps at FF), clocks (port register skew 103.7 ps at SS) and levels (the partition's OPEN) open. Release 1.0: `make signoff` SIGNOFF OPEN, 25 pass | 8c4e1e7 on the layout of runs/046; 4b7fd42, runs/029 |
 | SLVT share | at most 25% of cells | top 1.4%, partition 0%, both 0.8% | scripts/targets.sh, runs/046 |
 | clock insertion and skew | under 350 ps, skew under 30 ps | top insertion 569.3 ps, skew 162.5 ps, port skew 147.8 ps (555.6, 163.9 and 92.1 ps on run 045); sign-off's port register skew 103.7, 75.3 and 59.2 ps at SS, TT and FF against its 42.1 ps, after the ECO stage delayed the clocks of 83 registers that failed setup, most of them port registers; clock slew met at the top; partition skew 81.7 ps, port skew 42.7 ps, one clock pin over 60 ps at TT (66.0 ps); between the levels 132.5 ps; hclk 160.2 ps and 15.7 ps | scripts/targets.sh and the whole sign-off runs, runs/046 and runs/044 |
